@@ -1,0 +1,209 @@
+..
+   ----------------------------------------------------------------------------
+   design_review.rst : review findings against the plan and their cover
+   ----------------------------------------------------------------------------
+
+=======================================
+Pipsissewa-UCIDM Design Review
+=======================================
+
+The plan, which is now the Pipsissewa-UCIDM Specification, was reviewed
+against the requirements before design work, by reviewers who took no part in
+it and worked concrete cases through it. Rows DR-1 to DR-10 come from that
+review. Rows DR-11 to DR-16 come from a second reading of the corrected plan.
+Every finding below held for the plan, and the specification and the
+Pipsissewa-UCIDM Port Interface have been corrected for each. A row stays open
+until the test or run named in it exists and passes.
+
+----------------------------------------------------------------------------
+1  Findings
+----------------------------------------------------------------------------
+
+The findings are listed below with their failing case, severity, fix, cover
+and status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 6 25 24 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - DR-1
+     - Typical slot with one walker taking the fields one after another. Data
+       starts near cycle 2,000, its 2,976 LDPC beats need 3,291 cycles, the
+       slot leaves near 5,290 and the backlog grows by about 420 cycles a
+       slot.
+     - high
+     - Two concurrent walkers sharing the fetch width, data first. A symbol
+       is freed once both have passed it.
+     - Cycle model (typical 4,155). Sustained run, slot figure at most 4,600
+       with no input stall.
+     - model passes, run open
+   * - DR-2
+     - Polar accumulation at one row every two cycles, with unaligned
+       triangle rows touching two rows each, gives about 4 LLRs per cycle.
+       The heaviest slot needs over 5,000 cycles and the late HARQ-ACK slot
+       about 4,830.
+     - high
+     - Even rows in one buffer and odd rows in the other at one row per
+       cycle, halves used as ping-pong, tiles with a carry register per row,
+       segments started in completion order.
+     - Cycle model (heaviest 4,284 at fetch width 3). Polar unit test at
+       T = 64 and T = 128 measuring cycles per row. Directed field with
+       E = 8,192 against the reference model. Sustained run.
+     - model passes, tests open
+   * - DR-3
+     - CSI part 2 of the typical slot (E 6,144, N 1,024, T 111). Tiles break
+       codeword order, so 318 to 825 positions take a repeat before their
+       first pass and keep the previous codeword's sum.
+     - high
+     - The drain writes 0 behind every row it reads and both buffers are
+       cleared after reset, so every codeword starts from 0.
+     - Two back-to-back slots with different CSI payloads against the
+       reference model. Assertion on the count of contributions per position.
+     - open
+   * - DR-4
+     - A port completes a handshake after its reset has asserted, and a
+       pointer reset from Gray 0111 to 0 can be sampled as 0011, which
+       replays 15 stale entries.
+     - high
+     - Valid and ready forced low by the port's own reset, and by other
+       resets through the port's synchronizer (DR-12). Pointers cleared by
+       handshake.
+     - Bench assertion of no transfer under reset. Each reset alone at random
+       phases, an access in the first cycle after release, scoreboard for lost
+       and repeated beats.
+     - open
+   * - DR-5
+     - 1-bit HARQ-ACK at 256QAM has N = 8, so a 16-lane row holds each
+       position twice and a row write keeps one. Half the energy is lost, and
+       seven eighths at QPSK.
+     - medium
+     - A lane fold before the loop sums the lanes that share a position.
+     - Directed 1 and 2-bit HARQ-ACK at Qm 2, 4, 6 and 8 with reserved REs,
+       against the reference model.
+     - open
+   * - DR-6
+     - ``rst_dmp_n`` at cycle 2,000 of slot 2. Blocks 0 and 1 have left and
+       part of block 2 without a last flag, then slot 3 starts again at block
+       0, and the decoders cannot separate the slots.
+     - medium
+     - Slot-start flag on each slot's first beat and an abort beat on each
+       port after a discard.
+     - Each reset alone at cycle 2,000 of slot 2 of the sustained run. The
+       scoreboard separates slots by port signals and checks slot 3 complete.
+     - open
+   * - DR-7
+     - Columns of four banks (336 um) do not fit the 324 um height of a 48 %
+       outline at 3:2.
+     - medium
+     - Banks in north and south tiers of eight, logic in a band between.
+       Columns only if the core reaches 340 um.
+     - Trial synthesis area and the floorplan from it. CI floorplan check of
+       utilization, outline, keep-outs and macro orientation.
+     - open
+   * - DR-8
+     - The far north-west sink is about 446 um from a south-centre clock pin,
+       284 to 460 ps of insertion against 350 ps. CLK_DEC at 350 ps leaves no
+       room in the 470 ps east output budget.
+     - medium
+     - Early bank clock offsets with the fetch registers at zero. CLK_CORE
+       planned at 330 ps on a central trunk, CLK_DEC at 300 ps.
+     - Clock tree trial reporting latency per sink at SS and FF against the
+       offset table, and east output timing at SS.
+     - open
+   * - DR-9
+     - Scan links between balanced flops and a fetch register clocked 135 ps
+       late need about 100 ps each at FF, up to 5,400 buffers when stitched
+       by location.
+     - medium
+     - Offset groups stitched as their own segments in arrival order, with a
+       lockup latch at each entry and exit.
+     - Scan shift hold at FF after the clock tree with the count of hold
+       cells on scan nets. Scan shift simulation through every chain.
+     - open
+   * - DR-10
+     - The tail after the last input beat was given as 470 cycles without the
+       configuration beats. It is 469 - 1.125 C.
+     - low
+     - The specification counts C, 467 cycles for C = 2.
+     - Sustained run.
+     - open
+   * - DR-11
+     - One HARQ-ACK bit on 23 REs at 256QAM, 51 PRBs, DMRS on 2 and 11. The
+       standard reserves 45 REs of symbol 3 (every 13th) and puts the bit on
+       the first 23 (0 to 286). From the coded length alone the block reads
+       every 26th RE (0 to 572), and 11 of the 23 hold data. CSI part 1 is
+       misplaced wherever reserved REs exist, even with no HARQ-ACK.
+     - high
+     - G_ACK_rvd added to configuration beat 0 and used whenever O_ACK is 0,
+       1 or 2. The reference model and the cycle model place the fields from
+       the standard, not from the plan.
+     - Directed 1 and 2-bit HARQ-ACK and no HARQ-ACK with reserved REs, with
+       CSI part 1 reaching the reserved symbol, against the reference model.
+     - open
+   * - DR-12
+     - Input FIFO empty with both pointers at 5. ``rst_dmp_n`` falls 20 ps
+       before a CLK_CORE edge, the core's pointer synchronizer clears at once
+       and its empty flag changes inside the setup window of live flops.
+       Likewise ``rst_core_n`` drops ``dmp_ready`` in mid-cycle while the
+       demapper samples it.
+     - high
+     - A port is forced low asynchronously only by its own domain's reset.
+       Other resets close it through its own synchronizer within three edges.
+       FIFO pointers clear only after both sides have closed.
+     - Each reset alone just before an edge of every other clock, with a
+       bench check that live ports change only at their own edges. Sign-off
+       crossing check of the reset paths.
+     - open
+   * - DR-13
+     - A segment of 8,192 LLRs (T = 128) walked by 16 x 16 tiles. The first
+       tile hits mother rows 0, 8, 15, 23, 31 and on, and eight of fifteen
+       successive steps fall on the same buffer. The heaviest slot then leaves
+       near 5,400.
+     - high
+     - Tiles of 16 x 32, so each triangle row gives two adjacent mother rows,
+       one per buffer, issued in the order that keeps the buffers
+       alternating.
+     - Cycle model at fetch width 4 gives 5,591 with 16 x 16 tiles and
+       4,269 with 16 x 32. Polar unit test at T = 128. Sustained run.
+     - model passes, tests open
+   * - DR-14
+     - 51 PRBs at 64QAM give 229.5 beats per symbol. A demapper that packs the
+       next symbol into the half beat shifts every second symbol by 8 LLRs,
+       and one that pads meets a descrambler 8 bits ahead.
+     - high
+     - Every symbol starts a new beat, a final half beat uses lanes 0 to 7,
+       and the scrambling sequence advances by 8 on it.
+     - Directed slots with odd PRBs at QPSK and 64QAM against the reference
+       model.
+     - open
+   * - DR-15
+     - ``rst_core_n`` between configuration beats 0 and 1 with the demapper
+       running. The core takes beat 1 as the first beat of a slot and decodes
+       lengths and scrambling bits as modulation, PRBs and DMRS mask.
+     - medium
+     - Each configuration beat carries its index in bits 1:0. After reset or
+       discard a slot starts only on index 0, and a beat 0 not followed by
+       beat 1 makes the slot illegal.
+     - Each reset inside the configuration beats with the demapper going on.
+       Stray beat 1 and beats with index 2 or 3.
+     - open
+   * - DR-16
+     - Slot N still on the polar port while slot N + 1 is on the LDPC port.
+       ``rst_dec_n`` then empties both FIFOs with N + 1's start beat, and the
+       plan's single "slot being sent" leaves either N + 1 without its start
+       or a gap in N. ``rst_dmp_n`` cutting N + 1 sent an abort to both
+       ports, dropping N's intact codeword.
+     - medium
+     - ``rst_dec_n`` discards every slot started on either port. An abort beat
+       is queued behind every beat of earlier intact slots on its port and
+       cancels only the slot last started there. ``rst_dmp_n`` aborts only on
+       ports where the cut slot had started.
+     - Each reset while the two ports carry different slots, with the
+       scoreboard checking every slot complete or aborted on each port.
+     - open

@@ -1,0 +1,626 @@
+..
+   ----------------------------------------------------------------------------
+   spec.rst : specification, floorplan and clocking of uci_demux
+   ----------------------------------------------------------------------------
+
+=======================================
+Pipsissewa-UCIDM Specification
+=======================================
+
+----------------------------------------------------------------------------
+1  Design
+----------------------------------------------------------------------------
+
+Pipsissewa-UCIDM (top module and sign-off level ``uci_demux``) takes the
+descrambling, UCI demultiplexing and rate recovery of one 20 MHz PUSCH carrier
+at 30 kHz spacing off the decoders of the baseband SoC, which has eight
+instances. Each slot arrives from the demapper as 16 8-bit LLRs per cycle in
+symbol order, led by two configuration beats. The block writes the slot into
+sixteen single-port banks, walks HARQ-ACK, CSI part 1, CSI part 2 and data in
+codeword order, sends the data codeword to the LDPC decoder and the
+accumulated UCI codewords to the polar decoder. It is one flat level in ASAP7
+with 18 SRAM macros and about 50,000 cells, and it runs at 1,105.92 MHz.
+
+The scope is one layer, CP-OFDM, a PUSCH of 14 symbols, modulation orders 2,
+4, 6 and 8, 1 to 51 PRBs, no frequency hopping and no PT-RS. DMRS symbols
+carry no data (two CDM groups without data). A slot holds at most 58,752 LLRs
+(51 PRBs, 12 data symbols, 256QAM), and a configuration above that is
+rejected. The rules followed are those of TS 38.211 section 6.3.1.1
+(scrambling and placeholders) and TS 38.212 sections 5.3.1, 5.4.1, 5.4.2,
+5.4.3 and 6.2.7 (polar rate matching, LDPC bit interleaving, small-block rate
+matching and UCI multiplexing on PUSCH).
+
+Everything seen at the ports, including the beat formats, the legal
+configurations and the effect of each reset, is given in the Pipsissewa-UCIDM
+Port Interface. This document describes how the block does it and derives its
+sizes.
+
+1.1  Names
+==========
+
+The names below are fixed, because the sign-off limits and the constraints
+use them.
+
+=============================  ============================================================
+Item                           Name
+=============================  ============================================================
+Level and top module           ``uci_demux``
+Modes                          ``func``, ``scan_shift``
+Clocks (SDC name on port)      CLK_CORE on ``clk_core``, CLK_DMP on ``clk_dmp``,
+                               CLK_DEC on ``clk_dec``, SCAN_CLK on ``scan_clk``
+Resets, active low             ``rst_core_n``, ``rst_dmp_n``, ``rst_dec_n``
+West ports, CLK_DMP            ``dmp_*``
+East ports, CLK_DEC            ``ldpc_*`` (data codeword), ``polar_*`` (UCI codewords)
+South ports                    clocks, resets, ``scan_mode``, ``scan_en``, ``scan_in``,
+                               ``scan_out``
+Sizing parameter               ``FETCH_WIDTH``, bank rows read per cycle, 3 to 6
+=============================  ============================================================
+
+----------------------------------------------------------------------------
+2  Units and pipeline
+----------------------------------------------------------------------------
+
+2.1  Units
+==========
+
+Every unit is at full size from the first synthesis and sits in a file of its
+own. SRAMs, clock gates, clock muxes and synchronizers are used only through
+the wrappers ``bank_sram``, ``accum_sram``, ``clock_gate``, ``clock_mux`` and
+``sync_cell``. The units are listed below in data-flow order.
+
+=========================  ===================================================================
+Unit                       Function
+=========================  ===================================================================
+``cdc_fifo`` (x3)          Input FIFO (CLK_DMP to CLK_CORE), LDPC and polar output FIFOs
+                           (CLK_CORE to CLK_DEC). Gray pointers, two-flop synchronizers, flop
+                           storage, 16 entries. The port side holds the pin flops.
+``reset_ctrl``             One reset synchronizer per domain and the copies of the other
+                           domains' resets (section 6.2).
+``slot_config``            Captures and checks the two configuration beats, derives the RE
+                           allocation of TS 38.212 section 6.2.7, the segmentation, K_r, N,
+                           the rate-matching mode, T and the code block lengths. Holds two
+                           slots, one being written and one being read.
+``descrambler``            Gold sequence 16 bits per cycle, with x2 advanced by 1,600 through
+                           a fixed GF(2) matrix at slot start. Negates LLRs and resolves the
+                           y placeholder. Advances by 8 on a half beat.
+``bank_write_ctrl``        Writes one row per beat into a ring of 4,096 rows and stops the
+                           input when the next row is not free.
+``field_addr_gen``         Places the fields and walks them with two walkers that share
+                           ``FETCH_WIDTH`` row reads per cycle (section 2.3).
+``read_crossbar``          Selects ``FETCH_WIDTH`` of the sixteen 128-bit bank outputs into
+                           the fetch registers.
+``corner_turn``            Gathers 16 consecutive data REs of one code block and sends one
+                           beat per bit plane, which undoes the bit interleave of TS 38.212
+                           section 5.4.2.2.
+``polar_rate_recovery``    Undoes the triangular interleave by 16 x 32 tiles, maps codeword
+                           positions into the mother code, accumulates repeats with 10-bit
+                           saturation at one row per cycle and drains each mother code in
+                           natural order with its marks (section 2.4).
+=========================  ===================================================================
+
+2.2  Pipeline
+=============
+
+The order inside CLK_CORE is input FIFO read, ``slot_config`` and
+``descrambler``, bank write register, bank, and on the read side walker, bank
+read, ``read_crossbar``, fetch register, ``corner_turn`` or
+``polar_rate_recovery``, output FIFO. The latencies below are the estimates
+that the cycle model of section 5 uses. They are replaced by the RTL's own
+figures once the sustained run reports them.
+
+=======================================  ==========================
+Stage                                    Latency
+=======================================  ==========================
+``dmp_*`` pin to core side of FIFO       3 CLK_CORE cycles
+FIFO read to bank write                  2 cycles
+Beat 1 to walker tables ready            64 cycles
+Bank read to fetch register              2 cycles
+Output FIFO write to read side           2 CLK_DEC cycles
+=======================================  ==========================
+
+2.3  Walkers
+============
+
+``field_addr_gen`` is the control-heavy unit. Its data walker follows the
+slot as it is written, tile by tile, and reads the rows of each tile of 16
+data REs (Qm rows, more where UCI REs lie between them). Its UCI walker starts
+a field segment once the last LLR of that segment is in the banks, in the
+order in which segments complete. The polar unit asks for codeword positions
+as column segments of its triangle, at most 16 consecutive positions each, and
+the UCI walker maps them to bank rows, fetches and gathers them, and answers in
+request order.
+
+Both walkers share ``FETCH_WIDTH`` reads per cycle to distinct banks, and the
+data walker is served first. Neither reads the bank that
+``bank_write_ctrl`` writes in that cycle, which it announces one cycle ahead.
+A symbol is reported read once both walkers have passed it, and only then are
+its rows freed.
+
+On REs where a 1 or 2-bit HARQ-ACK overwrites data or CSI part 2, the walker
+hands the overwritten field an LLR of 0. It also sets the x placeholders of
+that HARQ-ACK to 0 on the read side.
+
+2.4  Polar rate recovery
+========================
+
+A polar segment is received as column segments of its triangle, T rows by T
+columns. The unit gathers a tile of 16 triangle rows by 32 columns, then steps
+through it triangle row by triangle row while the next tile is gathered, so it
+holds two tiles of 512 LLRs. A carry register for each row keeps the unaligned
+remainder of that row, so that every accumulation step covers one whole
+16-position row of the mother code. With 32 columns each triangle row supplies
+two adjacent mother rows, one in each accumulation buffer, and the unit issues
+each pair in the order that keeps the two buffers alternating.
+
+Fields of 1 to 11 bits take the same path with the interleavers bypassed. A
+lane fold before the accumulation loop sums the lanes that share a position,
+which matters where N is below 16.
+
+After the last step of a segment the unit drains the mother code in natural
+order, reading each row and writing 0 behind it, so the next use of that half
+starts from 0. Both buffers are also cleared after reset.
+
+----------------------------------------------------------------------------
+3  Memories
+----------------------------------------------------------------------------
+
+The block has 18 single-port macros, none with a write mask. Their use is
+given below.
+
+=====================  =====  ==========================  ============================================
+Memory                 Count  Macro                       Use
+=====================  =====  ==========================  ============================================
+Bank                   16     ``fakeram_256x128``         4,096 rows of 16 LLRs: a slot (3,672 rows)
+                                                          and the head of the next (424 rows)
+Accumulation buffer    2      ``fakeram7_64x256``         one pair: two mother codes of 1,024
+                                                          positions in 16-bit words
+=====================  =====  ==========================  ============================================
+
+3.1  Banks
+==========
+
+Row k of the ring lies in bank k mod 16 at address (k div 16) mod 256, so
+consecutive rows are in different banks. Every symbol starts on a new row. A
+bank does a write or a read in a cycle, and the write wins. The walkers plan
+each cycle's reads from the write announced in the cycle before and never read
+the bank being written, so no read is lost. The access time is 218 ps, with
+50 ps setup and hold on every input.
+
+The ring holds the largest slot plus 424 rows, which is 1.39 symbols of 306
+rows at 51 PRBs and 256QAM. Row padding at a half beat costs half a row per
+symbol, so a slot at 64QAM or QPSK with odd PRBs needs fewer rows than at
+256QAM (230 and 77 rows per symbol).
+
+3.2  Accumulation buffers
+=========================
+
+Row r of a mother code lies in buffer r mod 2, and a codeword takes rows 0 to
+31 or 32 to 63 of both buffers, so one codeword accumulates while the other
+drains. A step reads a row in one cycle and writes the sum in the next while
+the other buffer does the opposite, so the pair takes one 16-position row per
+cycle when consecutive steps alternate buffers. At the smallest mother code
+(N = 32, two rows) a row recurs every second cycle. Its read then returns the
+sum written in the cycle before, and the pipeline forwards a sum that has not
+yet reached the macro. A word holds a 10-bit sum and the rest is unused.
+
+The macro ``fakeram7_64x256`` has no simulation model in the kit, so the
+project carries a single-port model written from its LEF and Liberty.
+
+----------------------------------------------------------------------------
+4  Throughput and latency
+----------------------------------------------------------------------------
+
+4.1  Slot figure
+================
+
+The slot figure is the largest, over every slot after the first, of the
+CLK_CORE cycles from the slot's first configuration beat accepted at
+``dmp_*`` to its last beat on ``ldpc_*`` or ``polar_*``, with back-to-back
+maximum slots, a beat offered every CLK_DMP cycle and both decoders always
+ready. The specification's limit is 4,600. The testbench measures it in its
+sustained run and prints ``FIGURE slot_cycles N``.
+
+4.2  Derived sizes and margins
+==============================
+
+The main sizes follow from the clock ratios and the slot size. CLK_CORE is
+9/8 of CLK_DMP and 1.10592 times CLK_DEC.
+
+=======================================  =====================================  ===============
+Quantity                                 Derivation                             Value
+=======================================  =====================================  ===============
+LLRs in a maximum slot                   51 x 12 x 12 x 8                       58,752
+Beats in a maximum slot                  58,752 / 16                            3,672
+Input time of a slot with 2 config       (3,672 + 2) x 1.125                    4,133 cycles
+beats
+Tail after the last input beat           4,600 - 4,133                          467 cycles
+Core rate over input rate                1.125                                  12.5 % spare
+LDPC port over input, data-only slot     1.125 / 1.10592                        1.7 % spare
+LDPC beats, typical slot                 6 blocks x 62 tiles x 8 planes         2,976
+Bank rows beyond one slot                4,096 - 3,672                          424 rows
+Polar requests per segment, T = 128      8,192 / 16 + 128 / 2                   576
+Accumulation steps per segment           8,192 / 16                             512
+UCI LLRs, heaviest workload kind         8,192 + 2 x 16,384                     40,960
+Accumulation loop slack                  904.2 - 27 - 218 - 50 - 5 % derate     about 590 ps
+=======================================  =====================================  ===============
+
+The LDPC port is only 1.7 % faster than the input, so LDPC beats must be full
+except at code block ends, and the data walker must keep the corner turn fed
+at one tile per Qm beats. The polar path takes at least 576 requests and 512
+steps for a segment of 8,192 LLRs, plus a drain of 64 cycles, so about 640
+cycles. A segment whose last LLR arrives later than about 4,600 - 640 - 100
+cycles into the slot therefore cannot meet the figure, whatever the fetch
+width.
+
+----------------------------------------------------------------------------
+5  Cycle model
+----------------------------------------------------------------------------
+
+The cycle model in ``model/cycle_model.py`` (Python standard library only) was
+written before the walkers' RTL to settle the slot figure. It models the
+following at CLK_CORE granularity:
+
+* the demapper offering one beat per CLK_DMP cycle (1.125 CLK_CORE cycles)
+  into a 16-entry input FIFO, and one bank row written per LLR beat,
+* the ring of 4,096 rows, freed symbol by symbol once both walkers have passed,
+* the two-slot limit of ``slot_config``,
+* the two walkers sharing ``FETCH_WIDTH`` reads per cycle to distinct banks
+  other than the bank written that cycle, the data walker first,
+* the corner turn, one tile of 16 data REs giving Qm beats, with two tiles in
+  flight,
+* the LDPC and polar output FIFOs, each emptied at one beat per CLK_DEC cycle,
+* the polar path, with segments started in completion order, column-segment
+  requests by 16 x 32 tiles, one response per cycle, two tile buffers, one
+  buffer row per cycle with strict alternation of the buffers, steps issued
+  triangle row by triangle row, and a drain of 64 cycles per segment that takes
+  both buffers,
+* the RE allocation of TS 38.212 section 6.2.7, written from the standard,
+  which places every field.
+
+The workload is the three kinds of the table below at 51 PRBs and 256QAM, run
+as a rotation of nine slots and as four slots of each kind alone. The figure of
+a kind is its worst slot after the first.
+
+==================  =============  ====================  ====================  =====================  ======
+Kind                DMRS symbols   HARQ-ACK              CSI part 1            CSI part 2             C
+==================  =============  ====================  ====================  =====================  ======
+Typical             2, 11          20 bits on 2,048      60 bits on 3,072      300 bits on 6,144      6
+Late HARQ-ACK       3, 11          20 bits on 2,048      60 bits on 3,072      300 bits on 8,192      6
+Heaviest UCI        2, 11          20 bits on 8,192      400 bits on 16,384    400 bits on 16,384     3
+==================  =============  ====================  ====================  =====================  ======
+
+5.1  Results
+============
+
+The figures below were made by ``python3 model/cycle_model.py``. Margin is
+4,600 less the figure, and the LDPC and polar columns give the end of each
+port's last beat. The last input beat ends at 4,132 in every case.
+
+=======  ===============  =======  =======  =======  =======
+Fetch    Kind             Figure   LDPC     Polar    Margin
+=======  ===============  =======  =======  =======  =======
+3        typical          4,155    4,155    1,468    445
+3        late HARQ-ACK    4,161    4,161    1,999    439
+3        heaviest UCI     4,284    4,158    4,284    316
+4        typical          4,155    4,155    1,442    445
+4        late HARQ-ACK    4,161    4,161    1,949    439
+4        heaviest UCI     4,269    4,159    4,269    331
+5        typical          4,155    4,155    1,442    445
+5        late HARQ-ACK    4,161    4,161    1,945    439
+5        heaviest UCI     4,257    4,158    4,257    343
+6        typical          4,155    4,155    1,442    445
+6        late HARQ-ACK    4,161    4,161    1,945    439
+6        heaviest UCI     4,257    4,158    4,257    343
+=======  ===============  =======  =======  =======  =======
+
+Every kind meets the limit at every fetch width. The input never stalls, and
+the ring holds at most 2,096 of its 4,096 rows. The walkers need 1.16 bank
+reads per cycle on average for the typical kind and 1.55 for the heaviest
+(0.30 data, 1.25 UCI), so a fetch width of 3 already carries the load and a
+wider fetch gains 27 cycles on the heaviest kind only. The LDPC port sets the
+figure of the typical and late kinds, 23 to 29 cycles after the last input
+beat. The polar path sets that of the heaviest kind, whose last segment (CSI
+part 2, segment 1) completes at about cycle 3,008.
+
+The polar path takes 1.32 to 1.49 cycles per accumulation step on segments of
+8,192 LLRs. Of this, 1.125 comes from the partial columns at the band edges,
+and the rest from steps that wait for the buffer to alternate and from the
+hand-over between the two tile buffers.
+
+5.2  Largest UCI load
+=====================
+
+The heaviest workload kind meets the figure. A larger UCI load is legal,
+because every field may have two segments of 8,192 LLRs, which gives 49,152
+UCI LLRs. The model places such a slot (HARQ-ACK, CSI part 1 and CSI part 2
+each 400 bits on 16,384, C = 2) and reduces every coded length in proportion
+until the figure is met.
+
+=======  ==========================  =============================================
+Fetch    49,152 UCI LLRs             Largest load meeting 4,600
+=======  ==========================  =============================================
+3        5,183                       43,200 UCI LLRs, figure 4,598
+4 to 6   5,166                       43,200 UCI LLRs, figure 4,596
+=======  ==========================  =============================================
+
+The slot figure is therefore met for UCI loads up to 43,200 LLRs in this
+arrangement, whose last segment completes in symbol 10 at about cycle 3,040.
+At 49,152 LLRs the last segment completes in symbol 12 at about cycle 3,770,
+too late for the 640 cycles that it needs. A slot with more UCI is processed
+correctly and leaves later, by up to 583 cycles.
+
+5.3  What the model leaves out
+==============================
+
+The pipeline latencies of section 2.2 are estimates. The drain is taken as 64
+cycles for every mother code, which is pessimistic below N = 1,024. The
+model checks no data, so the sustained run of the testbench remains the
+measurement of record. With 16 x 16 tiles in place of 16 x 32
+(``python3 model/cycle_model.py --fetch-width 4 --tile-columns 16``) the model
+gives 5,591 cycles for the heaviest kind, which shows why the wider tile is
+needed.
+
+----------------------------------------------------------------------------
+6  Clocks, resets and crossings
+----------------------------------------------------------------------------
+
+6.1  Clocks
+===========
+
+The four clocks are unrelated to one another.
+
+============  ============  ===========  ===============================================
+Clock         Frequency     Period       Domain
+============  ============  ===========  ===============================================
+CLK_CORE      1,105.92 MHz  904.2 ps     everything between the crossings, all 18 macros
+CLK_DMP       983.04 MHz    1,017.3 ps   ``dmp_*`` port and the input FIFO write side
+CLK_DEC       1,000 MHz     1,000.0 ps   ``ldpc_*`` and ``polar_*`` ports and the output
+                                         FIFO read sides
+SCAN_CLK      100 MHz       10 ns        every scan flop in ``scan_shift``
+============  ============  ===========  ===============================================
+
+One ``clock_mux`` per functional domain selects SCAN_CLK when ``scan_mode`` is
+high. The uncertainty is 27 ps for setup on CLK_CORE and 30 ps on the others,
+and 10 ps for hold. Insertion delay is at most 350 ps per domain and skew at
+most 80 ps outside the planned offsets. CLK_CORE is planned at 330 ps with
+its far corners as the critical sinks, and CLK_DEC at 300 ps at the east port
+flops.
+
+6.2  Resets
+===========
+
+Each domain has a reset synchronizer with asynchronous assertion and release
+after two edges of its clock. Every other register that needs a reset takes it
+synchronously from the synchronized reset, so it maps to a scan flop. Only the
+synchronizer flops use an asynchronous clear.
+
+Every domain also receives a copy of each other domain's reset that it needs.
+A copy asserts asynchronously from the other domain's pin and is released only
+after that domain's own synchronized release, so a copy never releases early.
+A port's valid or ready is forced low asynchronously by its own domain's pin.
+A reset of another domain closes that port through a synchronizer of the
+port's own domain, within three edges of its clock, so a live port never
+changes in mid-cycle.
+
+A FIFO clears its pointers by handshake. A side that sees its own reset or the
+other side's closes, showing empty on the read side and full on the write
+side, and clears its pointer only after it has seen the other side closed too.
+A synchronizer therefore never samples a pointer that changes by more than one
+Gray bit, and no stale entry can be replayed. Both sides reopen once every
+reset involved has released. The effect of each reset alone at the ports is
+given in section 7 of the Pipsissewa-UCIDM Port Interface.
+
+6.3  Crossings
+==============
+
+Each data crossing is a dual-clock FIFO, as in the OpenFibre Architecture,
+section "Crossings", and there are three: input, LDPC output and polar output.
+Levels cross through ``sync_cell``. The crossings are bounded by
+``set_max_delay -ignore_clock_latency`` of at most 0.9 ns with
+``set_false_path -hold``, not by clock groups, so every other path between the
+domains is still timed.
+
+Every port uses the ordinary valid and ready rule. On the east ports the beat
+leaves from the output flops at the pin, and ``*_ready`` drives their load
+enable through one gate and its buffer tree, a pin-to-register path within the
+500 ps input budget. No input reaches an output without a flop. A FIFO of 16
+entries covers
+the pointer round trip through two synchronizers and the pin stages (about 10
+cycles of the slower clock) at one beat per cycle.
+
+----------------------------------------------------------------------------
+7  Timing structure
+----------------------------------------------------------------------------
+
+The budgets below apply at SS, 0.63 V and 100 C, with hold also at FF.
+
+===========================================  ===============================================
+Path                                         Budget
+===========================================  ===============================================
+Bank read, SRAM clock to fetch register      904 ps less 27 ps, 218 ps access, setup and
+through bank bus and 16:1 select             5 % derate, bought back by planned offsets
+Bank write, address and enable into a bank   904 ps less the bank clock's early offset,
+                                             50 ps setup and uncertainty
+Accumulation loop, read data through         one cycle, about 590 ps for logic. Launch
+forwarding select and 10-bit saturating      and capture are the same macro, so skew
+add to write data                            gives nothing.
+West ports                                   1,017 ps less 407 ps outside and 30 ps, so
+                                             580 ps inside
+East ports                                   1,000 ps less 500 ps outside and 30 ps, so
+                                             470 ps inside, of which 300 ps is clock
+                                             insertion
+===========================================  ===============================================
+
+Planned offsets apply only to the CLK_CORE bank clock pins and the fetch
+registers that capture their data, at most 120 ps either way, each met within
+15 ps. The plan starts with early bank clock pins and the fetch registers at
+zero, because a late offset adds to an insertion delay that is already near
+its limit. First values come from the trial placement's bank read paths and
+are kept in an offset table with planned and achieved arrivals at SS and FF.
+Early bank clocks cost hold at FF on the bank inputs, and the 50 ps hold of
+every macro input needs room for buffers at the pin edges. Hold buffers stay
+under 10 % of the standard-cell area and SLVT under 35 % of the cells.
+
+----------------------------------------------------------------------------
+8  Floorplan
+----------------------------------------------------------------------------
+
+8.1  Outline
+============
+
+The outline is a rectangle of 3:2 with the long side north-south, sized for
+48 % utilization (cells and macros over the core) from the trial netlist, and
+fixed at RTL freeze. The macro sizes give the following areas.
+
+=====================  ================  =====  ===============
+Macro                  Size (um)         Count  Area (um2)
+=====================  ================  =====  ===============
+``fakeram_256x128``    16.72 x 84.00     16     22,472
+``fakeram7_64x256``    33.25 x 46.80     2      3,112
+Total                                           25,584
+=====================  ================  =====  ===============
+
+With about 8,500 um2 of cells the core is (25,584 + 8,500) / 0.48 = 71,000 um2,
+about 216 um by 324 um. Four banks stacked (336 um) would not fit that height,
+so the banks sit in two tiers of eight along the north and south edges, and the
+logic runs in a band between them in data-flow order, west to east. If the
+trial area gives a core of at least 340 um height, columns of four banks
+facing a central spine are the alternative to compare.
+
+8.2  Regions
+============
+
+The regions of the core are listed below.
+
+=====================  ===================================================================
+Region                 Contents
+=====================  ===================================================================
+North and south tiers  Eight banks each, 84 um deep, in four facing pairs. The pins of a
+                       pair face a channel of about 15 um, and the backs of adjacent pairs
+                       abut. A tier is 8 x 16.72 + 4 x 15 = 194 um wide.
+Band, west             ``dmp_*`` pins, input FIFO, ``slot_config``, ``descrambler``,
+                       ``bank_write_ctrl``
+Band, centre           ``read_crossbar``, fetch registers, ``corner_turn``,
+                       ``field_addr_gen``
+Band, east             ``polar_rate_recovery``, the two accumulation buffers with pins
+                       facing the logic, output FIFOs, ``ldpc_*`` and ``polar_*`` pins
+=====================  ===================================================================
+
+The band is 324 - 2 x 84 = 156 um tall. All pins of both macros are on one
+long edge (M4), so a bank's 267 signal pins (128 read data, 128 write data,
+address, enables and clock) leave into its channel. A channel carries the two
+banks' 534 signals north or south into the band on M3, M5 and M7. At pitches
+of 36, 48 and 64 nm a 15 um channel offers about 416, 312 and 156 tracks (the
+last after the reserved third of M7), 884 in all, so the buses fill about 60 %
+of it before power straps.
+
+8.3  Pins and layers
+====================
+
+The west edge carries 131 pins (``dmp_data``, ``dmp_config``, ``dmp_valid``,
+``dmp_ready``) and the east edge about 364 (158 for ``ldpc_*``, 206 for
+``polar_*``), both within the 156 um of the band. Clocks, resets and scan
+ports are on the south edge at the south tier's channels, each clock below its
+domain: CLK_DMP west, CLK_CORE centre, CLK_DEC east. CLK_CORE rises on a trunk
+up the centre. Signals use M1 to M7, every third M7 track over the whole block
+is reserved for the SoC bus, and M8 and M9 carry power. The arrangement, the
+channels and the pin order are written as scripts that find macros and ports
+by query.
+
+----------------------------------------------------------------------------
+9  Power grid
+----------------------------------------------------------------------------
+
+The grid uses M1 and M2 rails on the cell rows, M5 and M6 straps (M5 also over
+the macros, to reach their M4 pins) and an M8 and M9 mesh fed from the SoC's
+bumps. The static drop is at most 3 % per rail, 18.9 mV of 0.63 V on VDD and
+on VSS each, measured from the M9 pins of the block. The block is flat, so the
+whole budget is its own, and the SoC grid above M9 takes a separate share at
+the top level.
+
+9.1  Current
+============
+
+The load for the static analysis is given below. The cell figure is an
+estimate until the sustained run gives the activity.
+
+==========================  ==============================  ==========
+Load                        Basis                           Power
+==========================  ==============================  ==========
+Banks                       16 x 4 mW                       64 mW
+Accumulation buffers        2 x 3 mW                        6 mW
+Standard cells              estimate, about 50,000 cells    40 mW
+Total                                                       110 mW
+==========================  ==============================  ==========
+
+At 0.63 V this is about 175 mA. A bank draws 6.3 mA over 1,404 um2
+(4.5 uA/um2), and the cells about 1.4 uA/um2 over the 44,000 um2 outside the
+macros, so the bank tiers set the strap density.
+
+9.2  IR budget
+==============
+
+The 18.9 mV of each rail is shared out between the layers as below. The grid
+itself is an M1 and M2 rail on every row edge, M5 and M6 straps at a pitch of
+10.8 um over the cells, M5 straps at 5.4 um over the macros, and M8 and M9
+straps 1.6 um wide at a pitch of 21.6 um.
+
+==============================  ==========  ====================================================
+Part                            Budget      Basis
+==============================  ==========  ====================================================
+M8 and M9 mesh                  4 mV        175 mA spread over the mesh from the M9 pins
+M5 and M6 straps, V4 to V7      8 mV        straps at 10.8 um, 5.4 um over the banks
+M1 and M2 rails, V1 to V3       4 mV        rails fed at every M5 strap
+Reserve                         2.9 mV      hot spots and the sign-off analysis
+==============================  ==========  ====================================================
+
+A rail pair (M1 and M2 in parallel, about 28 ohm/um) carries about 0.8 uA/um
+and is fed every 10.8 um, so its drop j R P^2 / 8 is about 0.3 mV, and 3 mV at
+ten times the average density. An M5 strap over cells collects about
+16 uA/um, and with an M6 connection every 10.8 um its drop is near 1 mV. The
+banks draw three times the cell density, which is why their M5 straps are at
+half the pitch. The static IR analysis at sign-off gives the figure of record.
+
+----------------------------------------------------------------------------
+10  Test
+----------------------------------------------------------------------------
+
+In ``scan_shift``, ``scan_mode`` selects SCAN_CLK into every domain and
+``scan_en`` is high. Flops are swapped to scan flops after the floorplan and
+stitched by location after the first global placement into 32 chains from
+``scan_in`` to ``scan_out``. Each chain stays inside one functional domain, no
+chain holds more than 1,000 flops, and no chain ends on a synchronizer's first
+stage. Registers with a planned offset form their own chain segments, ordered
+by clock arrival, with a lockup latch at each entry and exit. Clock gates have
+their test enable tied to ``scan_en``. The functional mode holds ``scan_mode``
+and ``scan_en`` low by case analysis.
+
+The input FIFO's storage is written on CLK_DMP, so the CLK_DMP domain holds
+about 2,300 flops and needs three chains. The CLK_DEC domain (about 400 port
+and pointer flops) needs one, and CLK_CORE takes the rest.
+
+----------------------------------------------------------------------------
+11  Verification
+----------------------------------------------------------------------------
+
+The self-checking testbench is written from the Pipsissewa-UCIDM Port
+Interface, with a reference model of the slot. Besides random legal slots, it
+runs the directed cases below, which come from the design review.
+
+==============================================  ==============================================
+Test                                            Checks
+==============================================  ==============================================
+Sustained workload, three kinds back to back    slot figure at most 4,600, no input stall,
+                                                activity for power
+Each reset alone at random phases, including    no transfer while a reset behind the port is
+just before an edge, in mid-traffic and at      low, slots complete or aborted, an access in
+cycle 2,000 of slot 2                           the first cycle after release
+1 and 2-bit HARQ-ACK at Qm 2, 4, 6 and 8 with   reserved REs from G_ACK_rvd, placeholders,
+reserved REs, with and without CSI              lane fold, CSI part 1 around reserved REs
+Reset between configuration beat 0 and 1        the later beat 1 is not taken as a slot start
+Odd PRBs at QPSK and 64QAM                      half beats and the scrambling sequence
+Polar fields at T = 64 and T = 128, E = 8,192   cycles per row, sums against the model
+Two slots with different CSI payloads           no stale sum from the previous codeword
+rst_dec_n while the ports carry different       abort beats queued behind intact slots, no
+slots                                           slot without its start beat
+==============================================  ==============================================
