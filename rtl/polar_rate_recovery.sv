@@ -76,7 +76,7 @@ module polar_rate_recovery
   logic        plain_done;
   logic        drain_done;
   logic        drain_half;
-  logic [3:0]  tag_count;
+  logic [4:0]  tag_count;
   logic [1:0]  wipe_mask;
   logic        wipe_half;
   logic [5:0]  wipe_row;
@@ -88,7 +88,7 @@ module polar_rate_recovery
                     || field_desc.kind == KIND_PUNCTURING
                     || field_desc.kind == KIND_SHORTENING;
   assign accept      = field_valid && field_ready;
-  assign field_ready = state == IDLE && !request_busy && !request_valid && tag_count == 4'd0
+  assign field_ready = state == IDLE && !request_busy && !request_valid && tag_count == 5'd0
                     && !step_queued && !half_busy[accept_half] && !field_abort && wipe_mask == 2'd0
                     && (!step_active || (step_polar && desc_polar));
   assign idle        = state == IDLE && half_busy == 2'd0 && !drain_active && !out_valid;
@@ -240,8 +240,11 @@ module polar_rate_recovery
   // Request tags
   // --------------------------------------------------------------------------
   // One tag per request in flight tells the response side where its column
-  // goes. Eight cover the walker's read latency at one request per cycle.
-  logic [12:0] tag_store [8];
+  // goes. The walker answers 15 to 16 cycles after taking a request, so 24
+  // tags keep one request per cycle going with room for a few more cycles.
+  localparam int TAGS = 24;
+
+  logic [12:0] tag_store [TAGS];
   logic        tag_push;
   logic        tag_pop;
   logic        tag_valid;
@@ -266,24 +269,24 @@ module polar_rate_recovery
 
   assign tag_push  = request_valid && request_ready;
   assign tag_pop   = response_valid && response_ready;
-  assign tag_valid = tag_count != 4'd0;
+  assign tag_valid = tag_count != 5'd0;
   assign tag       = tag_store[0];
-  assign room      = tag_count + {3'd0, request_valid} < 4'd8;
+  assign room      = tag_count + {4'd0, request_valid} < 5'(TAGS);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_count <= '0;
     end else begin
-      tag_count <= field_abort ? 4'd0 : tag_count + {3'd0, tag_push} - {3'd0, tag_pop};
+      tag_count <= field_abort ? 5'd0 : tag_count + {4'd0, tag_push} - {4'd0, tag_pop};
     end
   end
 
   // The oldest tag stays in entry 0, so the response side reads no mux
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 8; entry++) begin
-      if (tag_push && 4'(entry) == tag_count - {3'd0, tag_pop}) begin
+    for (int entry = 0; entry < TAGS; entry++) begin
+      if (tag_push && 5'(entry) == tag_count - {4'd0, tag_pop}) begin
         tag_store[entry] <= current_polar ? polar_request_tag : plain_request_tag;
-      end else if (tag_pop && entry < 7) begin
+      end else if (tag_pop && entry < TAGS - 1) begin
         tag_store[entry] <= tag_store[entry + 1];
       end
     end

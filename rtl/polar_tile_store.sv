@@ -34,14 +34,20 @@ module polar_tile_store (
   logic [6:0]  current_desc;
   logic [6:0]  enter_desc;
 
-  // Two column pairs wait to enter, so that response_ready comes from flops
-  // alone and one pair can be written while the other enters.
-  logic [7:0]  waiting [2][2][16];
-  logic [1:0]  waiting_full [2];
-  logic [1:0]  waiting_last;
-  logic [6:0]  waiting_desc [2];
-  logic        write_slot;
-  logic        enter_slot;
+  // Column pairs wait to enter in a ring, so that response_ready comes from
+  // flops alone. Beyond the two a steady stream needs, the spare pairs let
+  // the walker run ahead while a band's last tile steps its row tails, and
+  // the next band's first tile then shifts faster than responses arrive.
+  localparam int                   PAIRS     = 4;
+  localparam int                   SLOT_BITS = $clog2(PAIRS);
+  localparam logic [SLOT_BITS-1:0] SLOT_LAST = SLOT_BITS'(PAIRS - 1);
+
+  logic [7:0]           waiting [PAIRS][2][16];
+  logic [1:0]           waiting_full [PAIRS];
+  logic [PAIRS-1:0]     waiting_last;
+  logic [6:0]           waiting_desc [PAIRS];
+  logic [SLOT_BITS-1:0] write_slot;
+  logic [SLOT_BITS-1:0] enter_slot;
 
   logic        pair_ready;
   logic        entering;
@@ -114,17 +120,17 @@ module polar_tile_store (
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
-      write_slot       <= 1'b0;
-      enter_slot      <= 1'b0;
-      waiting_full[0] <= '0;
-      waiting_full[1] <= '0;
-      waiting_last    <= '0;
-      waiting_desc[0] <= '0;
-      waiting_desc[1] <= '0;
+      write_slot   <= '0;
+      enter_slot   <= '0;
+      waiting_last <= '0;
+      for (int slot = 0; slot < PAIRS; slot++) begin
+        waiting_full[slot] <= '0;
+        waiting_desc[slot] <= '0;
+      end
     end else begin
       if (consume) begin
         waiting_full[enter_slot] <= '0;
-        enter_slot               <= !enter_slot;
+        enter_slot               <= (enter_slot == SLOT_LAST) ? '0 : enter_slot + 1'b1;
       end
       if (accept) begin
         waiting_full[write_slot][square] <= 1'b1;
@@ -137,7 +143,7 @@ module polar_tile_store (
           waiting_desc[write_slot] <= tag_desc;
         end
         if (square || tag_last) begin
-          write_slot <= !write_slot;
+          write_slot <= (write_slot == SLOT_LAST) ? '0 : write_slot + 1'b1;
         end
       end
     end

@@ -360,11 +360,13 @@ module polar_rate_recovery_tb;
   // --------------------------------------------------------------------------
   int accept_cycles [$];
   int done_cycles [$];
+  int last_beat_cycles [$];
 
   always @(posedge clk) begin
     if (rst_n) begin
       if (field_valid && field_ready) accept_cycles.push_back(cycle);
       if (field_done) done_cycles.push_back(cycle);
+      if (out_valid && out_ready && out_last) last_beat_cycles.push_back(cycle);
     end
   end
 
@@ -412,6 +414,21 @@ module polar_rate_recovery_tb;
       automatic int one = done_cycles[first + r] - accept_cycles[first + r];
       $display("  field %0d: %0d cycles, %0.3f per row", r, one, real'(one) / real'((e_length + 15) / 16));
     end
+  endtask
+
+  // Heaviest slot: HARQ-ACK on 8,192 (N 256) and four CSI segments on 8,192 (N 1024)
+  task automatic measure_slot(string name);
+    int first;
+    int span;
+    first = accept_cycles.size();
+    add_field(0, 8192, 256, 8, 0, 0, 1'b1, 20);
+    for (int r = 0; r < 4; r++) begin
+      add_field(0, 8192, 1024, 8, 2 + r / 2, (r % 2) * 8192, 1'b0, 20);
+    end
+    run_fields(name);
+    span = last_beat_cycles[last_beat_cycles.size() - 1] - accept_cycles[first];
+    $display("FIGURE %s_cycles %0d (five fields of E 8192, %0d buffer rows, latency %0d)", name, span,
+             5 * 512, latency);
   endtask
 
   // A legal random field: polar N from E and a small K, or a short code
@@ -517,7 +534,7 @@ module polar_rate_recovery_tb;
       if (!$value$plusargs("count=%d", count_arg)) count_arg = 40;
       request_ready_percent = $urandom_range(50, 100);
       out_ready_percent     = $urandom_range(30, 100);
-      latency               = $urandom_range(2, 7);
+      latency               = $urandom_range(2, 20);
       for (int r = 0; r < count_arg; r++) begin
         add_random_field(($urandom_range(0, 1) == 1) ? 127 : 7);
       end
@@ -552,10 +569,11 @@ module polar_rate_recovery_tb;
       $finish;
     end
 
-    // Throughput with an ideal walker and decoder
-    latency = 4;
+    // Throughput with an ideal decoder and the walker's latency
+    if (!$value$plusargs("measure_latency=%d", latency)) latency = 16;
     measure("t64", 0, 2048, 1024, 3);
     measure("t128", 0, 8192, 256, 3);
+    measure_slot("heaviest");
 
     // Polar, every mode, T 64, 111, 128 and N 32..1024
     request_ready_percent = 80;
