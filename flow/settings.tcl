@@ -1,0 +1,107 @@
+# ----------------------------------------------------------------------------
+# settings.tcl : layout settings of uci_demux, by stage
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Setup
+# ============================================================================
+
+set design_top            uci_demux
+set platform_dir          $::env(FLOW_HOME)/platforms/asap7
+set library_dir           $platform_dir/lib/NLDM
+set threshold_flavours    {L SL R}
+set bank_master           fakeram_256x128
+set accumulation_master   fakeram7_64x256
+set site_name             asap7sc7p5t
+set tap_master            TAPCELL_ASAP7_75t_L
+
+# Fractional drives as the platform bars them; no scan twin for DFFHQx4 and
+# the falling-edge flops; scan flops and clock gates only by the flow and RTL
+set dont_use_cells        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* ICG* DHL* DLL*}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Outline: cells and macros over the core, long side north-south
+set core_utilization      0.48
+set core_aspect           1.5
+set core_margin           2.16
+
+# Bank tiers: four facing pairs, pins across a channel, backs abutting
+set bank_channel          15.0
+set bank_pairs_per_tier   4
+
+# Rows between the accumulation buffers and the east edge, for port registers
+set east_port_strip       20.0
+
+# Keep-outs around macros, and the rows that taps need beside them
+set macro_halo_x          1.08
+set macro_halo_y          1.08
+set tap_distance          25
+
+# Routing: signals on M2 to M7, every third M7 track left to the SoC bus
+set signal_layers         M2-M7
+set clock_layers          M4-M7
+set reserved_layer        M7
+set reserved_every        3
+
+# Pins
+set pin_layers_horizontal M4
+set pin_layers_vertical   M5
+set pin_keep_out_macros   2.0
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set rail_width            0.018
+set strap_m5_width        0.12
+set strap_m5_spacing      0.072
+set strap_m5_pitch        10.8
+set strap_m5_offset       0.300
+set strap_m6_width        0.288
+set strap_m6_spacing      0.096
+set strap_m6_pitch        10.8
+set strap_m6_offset       0.513
+set mesh_width            1.6
+set mesh_spacing          1.0
+set mesh_pitch            21.6
+set macro_strap_pitch     5.4
+set cut_pitch_mesh        0.114
+set m8_resistance         8.4e-3
+set m9_resistance         8.9e-3
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set placement_density     0.62
+set placement_padding     1
+set channel_soft_blockage 1
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan_chain_count      32
+set scan_chain_limit      1000
+set scan_flop_map         {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_keep_out         {\.stage\\?\[[0-9]+\\?\]\$}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set clock_buffer          BUFx12_ASAP7_75t_SL
+set clock_root_buffer     BUFx24_ASAP7_75t_SL
+set clock_wire_layer      M5
+set clock_max_skew        60
+
+# ============================================================================
+# Repair and routing
+# ============================================================================
+
+set setup_margin          0.0
+set hold_margin           5.0
+set routing_adjustment    0.3
