@@ -58,8 +58,30 @@ module field_data_walker
   logic           dropped;
 
   assign params  = entry_params[entry];
-  assign layout  = symbol_layout(params, symbol);
-  assign dropped = entry_drop[entry];
+  // The symbol's layout is registered and used from the second cycle in
+  // SYMBOL on, which keeps its derivation off the scanner's restart path.
+  logic       layout_ready;
+  logic [3:0] layout_symbol;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      layout <= '0;
+      layout_symbol <= 4'd15;
+    end else begin
+      layout <= symbol_layout(params, symbol);
+      layout_symbol <= symbol;
+    end
+  end
+
+  assign layout_ready = (layout_symbol == symbol) && (state == SYMBOL);
+  // registered, as it reaches the read decision; a drop acts a cycle later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropped <= 1'b0;
+    end else begin
+      dropped <= entry_drop[entry];
+    end
+  end
 
   re_scanner u_scanner (
     .clk          (clk),
@@ -96,7 +118,20 @@ module field_data_walker
   logic [12:0] llr_index;
   logic [4:0]  pair_end;
 
-  assign llr_index = 13'(subcarrier) * 13'(params.qm);
+  // LLR index of the pair, kept as a running sum of 2 Qm per pair
+  logic [12:0] llr_running;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      llr_running <= 13'd0;
+    end else if (scan_restart) begin
+      llr_running <= 13'd0;
+    end else if (pair_load) begin
+      llr_running <= llr_running + 13'({params.qm, 1'b0});
+    end
+  end
+
+  assign llr_index = llr_running;
   assign pair_end  = 5'(llr_index[3:0]) + 5'({params.qm, 1'b0});
 
   assign pair_load = (state == SCAN) && !dropped && (!pair_valid || pair_take);
@@ -139,7 +174,7 @@ module field_data_walker
   always_comb begin
     scan_restart = 1'b0;
     scan_advance = 2'd0;
-    if ((state == SYMBOL) && (symbol < 4'd14) && !params.dmrs_mask[symbol] && (layout.data_count != 10'd0)) begin
+    if (layout_ready && (symbol < 4'd14) && !params.dmrs_mask[symbol] && (layout.data_count != 10'd0)) begin
       scan_restart = 1'b1;
     end
     if (pair_load) begin
@@ -380,6 +415,8 @@ module field_data_walker
             state <= FINISH;
           end else if (params.dmrs_mask[symbol]) begin
             symbol <= symbol + 4'd1;
+          end else if (!layout_ready) begin
+            symbol <= symbol;
           end else if (layout.data_count == 10'd0) begin
             symbol <= symbol + 4'd1;
             symbol_row <= symbol_row + 13'(params.symbol_beats);

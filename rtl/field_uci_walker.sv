@@ -155,13 +155,7 @@ module field_uci_walker
   logic [9:0] table_count;
   logic       table_primed;
 
-  // One layout serves the table, the symbol lookups and the scanner, which
-  // never need it in the same cycle.
-  logic [3:0]     layout_symbol;
-  symbol_layout_t shared_layout;
-
-  assign shared_layout = symbol_layout(params, layout_symbol);
-  assign table_layout  = shared_layout;
+  assign table_layout = symbol_layout(params, table_symbol);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -334,9 +328,6 @@ module field_uci_walker
     end
   end
 
-  assign layout_symbol = ((state == TABLE) || (state == WAIT_ROWS)) ? table_symbol
-                         : ((lookup_phase != 2'd0) ? lookup_symbol : cache_symbol);
-
   // mapping of the field in the looked-up symbol
   symbol_layout_t fill_layout;
   logic [9:0]     fill_step;
@@ -353,9 +344,7 @@ module field_uci_walker
       fill_layout <= '0;
       lookup_before <= 4'd0;
     end else begin
-      if (lookup_phase == 2'd2) begin
-        fill_layout <= shared_layout;
-      end
+      fill_layout <= symbol_layout(params, lookup_symbol);
       lookup_before <= symbols_before(params.dmrs_mask, lookup_symbol);
     end
   end
@@ -424,7 +413,7 @@ module field_uci_walker
     .clk          (clk),
     .rst_n        (rst_n),
     .restart      (scan_restart),
-    .layout       (shared_layout),
+    .layout       (symbol_layout(params, cache_symbol)),
     .ack_big      (params.ack_big),
     .advance      (scan_advance),
     .subcarrier   (subcarrier),
