@@ -65,6 +65,8 @@ module field_uci_walker
   // Field order
   // --------------------------------------------------------------------------
   logic [2:0]      field_left;
+  logic [2:0]      first_done;
+  logic [2:0][3:0] segment_last;
   logic [2:0][3:0] field_last;
   logic [1:0]      field_class;
   logic            segment;
@@ -82,6 +84,11 @@ module field_uci_walker
   assign field_last[2] = params.csi2.last;
   assign tiny_field    = (field_class == 2'd0) && !params.ack_big;
 
+  // the first segment of a two-segment field is served once its own REs are in
+  assign segment_last[0] = (params.ack.two_segments && !first_done[0]) ? params.ack.middle : field_last[0];
+  assign segment_last[1] = (params.part1.two_segments && !first_done[1]) ? params.part1.middle : field_last[1];
+  assign segment_last[2] = (params.part2.two_segments && !first_done[2]) ? params.part2.middle : field_last[2];
+
   always_comb begin
     case (field_class)
       2'd0:    field = params.ack;
@@ -90,7 +97,7 @@ module field_uci_walker
     endcase
   end
 
-  // earliest completing field still to do
+  // earliest completing segment still to do
   logic [1:0] pick_class;
   logic       pick_found;
 
@@ -98,7 +105,7 @@ module field_uci_walker
     pick_class = 2'd0;
     pick_found = 1'b0;
     for (int f = 2; f >= 0; f--) begin
-      if (field_left[f] && (!pick_found || (field_last[f] <= field_last[pick_class]))) begin
+      if (field_left[f] && (!pick_found || (segment_last[f] <= segment_last[pick_class]))) begin
         pick_class = 2'(f);
         pick_found = 1'b1;
       end
@@ -154,6 +161,8 @@ module field_uci_walker
 
   logic [9:0] table_count;
   logic       table_primed;
+  logic       table_loaded;
+  logic [1:0] table_class;
 
   assign table_layout = symbol_layout(params, table_symbol);
 
@@ -315,6 +324,33 @@ module field_uci_walker
   logic        hit;
 
   assign hit = cache_valid && (cur_rank >= cache_start) && (cur_rank < cache_end);
+
+  // The symbol left last is kept as a spare, because a band of the triangle
+  // walk sweeps the segment and then returns to its start; a miss that the
+  // spare covers swaps the two in a cycle instead of a lookup.
+  typedef struct packed {
+    logic        valid;
+    logic [3:0]  symbol;
+    logic [12:0] start;
+    logic [12:0] finish;
+    logic [12:0] row;
+    logic [1:0]  mode;
+    logic [9:0]  step;
+    logic [9:0]  divisor;
+    logic [9:0]  reach;
+    logic [9:0]  recip;
+    logic        slow;
+    logic        multi;
+  } cache_entry_t;
+
+  cache_entry_t spare;
+  cache_entry_t current;
+  logic         spare_hit;
+
+  assign current   = '{valid: cache_valid, symbol: cache_symbol, start: cache_start, finish: cache_end,
+                       row: cache_row, mode: cache_mode, step: cache_step, divisor: cache_divisor,
+                       reach: cache_reach, recip: cache_recip, slow: cache_slow, multi: cache_multi};
+  assign spare_hit = spare.valid && (cur_rank >= spare.start) && (cur_rank < spare.finish);
 
   // largest symbol whose first rank is not above the current rank
   logic [3:0] found_symbol;
@@ -601,7 +637,7 @@ module field_uci_walker
       end
       case (lookup_phase)
         2'd0: begin
-          if (d_busy && !hit) begin
+          if (d_busy && !hit && !spare_hit) begin
             lookup_phase <= 2'd1;
           end
         end
@@ -639,6 +675,19 @@ module field_uci_walker
       if (state != SERVE) begin
         cache_valid <= 1'b0;
         scanner_ready <= 1'b0;
+      end else if ((lookup_phase == 2'd0) && d_busy && !hit && spare_hit) begin
+        cache_valid <= 1'b1;
+        cache_symbol <= spare.symbol;
+        cache_start <= spare.start;
+        cache_end <= spare.finish;
+        cache_row <= spare.row;
+        cache_mode <= spare.mode;
+        cache_step <= spare.step;
+        cache_divisor <= spare.divisor;
+        cache_reach <= spare.reach;
+        cache_recip <= spare.recip;
+        cache_slow <= spare.slow;
+        cache_multi <= spare.multi;
       end else if (lookup_phase == 2'd3) begin
         cache_valid <= 1'b1;
         cache_symbol <= lookup_symbol;
@@ -660,6 +709,71 @@ module field_uci_walker
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare <= '0;
+    end else if (state != SERVE) begin
+      spare.valid <= 1'b0;
+    end else if (((lookup_phase == 2'd0) && d_busy && !hit && spare_hit) || (lookup_phase == 2'd3)) begin
+      spare <= current;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Rows still held
+  // --------------------------------------------------------------------------
+  // A field still to do may read from the slot's first symbol on, and the
+  // second segment of a field from the symbol its first segment ends in. The
+  // row is two stages behind, so it counts only once the slot has been in
+  // progress that long; before, the slot's first row is held.
+  logic [3:0]  held_symbol;
+  logic [3:0]  held_before;
+  logic [12:0] held_row;
+  logic        in_slot;
+  logic [1:0]  held_age;
+  logic        held_settled;
+  logic [2:0]  field_two;
+  logic [2:0][3:0] field_middle;
+
+  assign field_two[0]    = params.ack.two_segments;
+  assign field_two[1]    = params.part1.two_segments;
+  assign field_two[2]    = params.part2.two_segments;
+  assign field_middle[0] = params.ack.middle;
+  assign field_middle[1] = params.part1.middle;
+  assign field_middle[2] = params.part2.middle;
+  assign in_slot         = (state == PICK) || (state == TABLE) || (state == WAIT_ROWS)
+                           || (state == DESCRIBE) || (state == SERVE);
+  assign held_settled    = (held_age == 2'd2);
+
+  always_comb begin
+    held_symbol = 4'd14;
+    for (int f = 0; f < 3; f++) begin
+      if (field_left[f]) begin
+        if (!(field_two[f] && first_done[f])) begin
+          held_symbol = 4'd0;
+        end else if (field_middle[f] < held_symbol) begin
+          held_symbol = field_middle[f];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_before <= 4'd0;
+      held_row <= 13'd0;
+      held_age <= 2'd0;
+    end else begin
+      held_before <= symbols_before(params.dmrs_mask, held_symbol);
+      held_row <= entry_base[entry] + 13'(held_before) * 13'(params.symbol_beats);
+      if (!in_slot) begin
+        held_age <= 2'd0;
+      end else if (!held_settled) begin
+        held_age <= held_age + 2'd1;
+      end
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Field control
   // --------------------------------------------------------------------------
@@ -669,6 +783,9 @@ module field_uci_walker
       state <= IDLE;
       entry <= 1'b0;
       field_left <= 3'b000;
+      first_done <= 3'b000;
+      table_loaded <= 1'b0;
+      table_class <= 2'd0;
       field_class <= 2'd0;
       field_end <= 4'd0;
       segment <= 1'b0;
@@ -694,6 +811,8 @@ module field_uci_walker
           slot_first <= 1'b1;
           field_left <= {entry_params[entry].part2.present, entry_params[entry].part1.present,
                          entry_params[entry].ack.present};
+          first_done <= 3'b000;
+          table_loaded <= 1'b0;
           if (left_sent && entry_cut[left_entry]) begin
             state <= SETTLE_LEFT;
           end else if (entry_ready[entry]) begin
@@ -716,33 +835,43 @@ module field_uci_walker
             state <= FINISH;
           end else begin
             field_class <= pick_class;
-            field_end <= field_last[pick_class];
-            segment <= 1'b0;
+            field_end <= segment_last[pick_class];
+            segment <= first_done[pick_class];
             end_settle <= 2'd0;
-            state <= WAIT_ROWS;
+            table_symbol <= 4'd0;
+            table_primed <= 1'b0;
+            rank_start[0] <= 13'd0;
+            if (table_loaded && (table_class == pick_class)) begin
+              state <= WAIT_ROWS;
+            end else begin
+              state <= TABLE;
+            end
           end
         end
-        WAIT_ROWS: begin
-          table_symbol <= 4'd0;
-          table_primed <= 1'b0;
-          rank_start[0] <= 13'd0;
+        // The rank table needs no rows, so it is built before the wait.
+        // One symbol per cycle, its count registered a cycle ahead.
+        TABLE: begin
           if (end_settle != 2'd2) begin
             end_settle <= end_settle + 2'd1;
           end
-          if (dropped) begin
-            state <= fields_sent ? SETTLE : FINISH;
-          end else if (rows_ready) begin
-            state <= TABLE;
-          end
-        end
-        // one symbol per cycle, its count registered a cycle ahead
-        TABLE: begin
           if (table_primed) begin
             rank_start[table_symbol] <= rank_start[table_symbol - 4'd1] + 13'(table_count);
           end
           table_primed <= 1'b1;
           table_symbol <= table_symbol + 4'd1;
           if (table_symbol == 4'd14) begin
+            table_loaded <= 1'b1;
+            table_class <= field_class;
+            state <= WAIT_ROWS;
+          end
+        end
+        WAIT_ROWS: begin
+          if (end_settle != 2'd2) begin
+            end_settle <= end_settle + 2'd1;
+          end
+          if (dropped) begin
+            state <= fields_sent ? SETTLE : FINISH;
+          end else if (rows_ready) begin
             state <= DESCRIBE;
           end
         end
@@ -760,8 +889,8 @@ module field_uci_walker
         SERVE: begin
           if (field_done) begin
             if (field.two_segments && !segment) begin
-              segment <= 1'b1;
-              state <= DESCRIBE;
+              first_done[field_class] <= 1'b1;
+              state <= PICK;
             end else begin
               field_left[field_class] <= 1'b0;
               state <= PICK;
@@ -798,12 +927,12 @@ module field_uci_walker
                          offset: segment ? field.e : 16'd0, slot_first: slot_first};
 
   assign active   = (state != IDLE);
-  assign position = entry_base[entry];
+  assign position = (in_slot && held_settled) ? held_row : entry_base[entry];
 
   assign polar_begin       = field_valid && field_ready && slot_first;
   assign polar_begin_entry = entry;
 
   logic unused;
-  assign unused = ^{map_busy, field.present};
+  assign unused = ^{map_busy, field.present, field.middle};
 
 endmodule

@@ -78,6 +78,28 @@ module slot_config
   logic        alloc_entry;
   logic        entry_free;
 
+  // Early start: a slot without a 1-2 bit HARQ-ACK needs nothing beyond its
+  // first beat for writing, so it begins with that beat, straight from the
+  // input, and its LLR beats are forwarded while the rest is derived. A check
+  // that fails later cuts the slot. The descrambler reads the write
+  // parameters only at slot_begin and as it takes a beat, so they may change
+  // once the slot before has no beat left.
+  logic        early;
+  logic        early_full;
+  logic        early_armed;
+  logic        early_capture;
+  logic        early_begin;
+  logic        late_fault;
+  logic        forwarding;
+  logic [3:0]  first_qm;
+  logic [5:0]  first_prbs;
+  logic [13:0] first_dmrs_mask;
+  logic [10:0] first_o_ack;
+  logic [12:0] first_symbol_llrs;
+  logic [8:0]  first_symbol_beats;
+  logic        first_plain;
+  write_params_t held_params;
+
   assign entry_free = !entry_valid[alloc_entry];
 
   // --------------------------------------------------------------------------
@@ -143,6 +165,9 @@ module slot_config
   logic [CLASSES-1:0][9:0]  class_members;
   logic [CLASSES-1:0][9:0]  class_avail;
   logic [CLASSES-1:0][9:0]  class_spacing;
+  logic [CLASSES-1:0][14:0] class_half;
+  logic [CLASSES-1:0][3:0]  class_middle;
+  logic [CLASSES-1:0]       middle_found;
 
   logic [4:0]  walk_symbol;
   logic [1:0]  residue_class;
@@ -367,6 +392,7 @@ module slot_config
     always_comb begin
       field_info[f].present = (field_payload[f] != 11'd0);
       field_info[f].two_segments = field_two[f];
+      field_info[f].middle = class_middle[(f == 0) ? REGION : (f + 1)];
       field_info[f].e = field_e[f];
       field_info[f].k = field_k[f];
       field_info[f].t = triangle[f] + 8'd1;
@@ -402,7 +428,48 @@ module slot_config
   logic [11:0] beat_count;
   logic        cut_now;
 
-  assign cut_now = (state == FORWARD) && ((in_valid && beat_first) || receive_abort);
+  assign cut_now = ((state == FORWARD) && ((in_valid && beat_first) || receive_abort))
+                   || (early && receive_abort) || late_fault;
+
+  // first beat fields, straight from the input
+  assign first_qm           = {in_data[3:2], 1'b0} + 4'd2;
+  assign first_prbs         = in_data[9:4];
+  assign first_dmrs_mask    = in_data[23:10];
+  assign first_o_ack        = in_data[69:59];
+  assign first_symbol_llrs  = 13'(first_prbs) * 13'd12 * 13'(first_qm);
+  assign first_symbol_beats = 9'((first_symbol_llrs + 13'd15) >> 4);
+  assign first_plain        = !((first_o_ack != 11'd0) && (first_o_ack <= 11'd2))
+                              && (first_prbs != 6'd0) && (first_prbs <= 6'd51)
+                              && (first_dmrs_mask != 14'd0) && (first_dmrs_mask != 14'h3fff)
+                              && (in_data[58:55] != 4'd0);
+  assign early_capture      = take && beat_first && ((state == WAIT_FIRST) || (state == WAIT_SECOND))
+                              && first_plain && !receive_abort;
+  assign early_begin        = early_capture;
+  assign late_fault         = (state == CHECK) && early && !legal && !receive_abort;
+  assign forwarding         = (state == FORWARD) || (early && !early_full);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early <= 1'b0;
+      early_full <= 1'b0;
+      early_armed <= 1'b0;
+    end else begin
+      if (take && beat_first) begin
+        early_armed <= early_capture;
+      end else if (state != WAIT_SECOND) begin
+        early_armed <= 1'b0;
+      end
+      if ((state == WAIT_SECOND) && take && beat_second && early_armed && !receive_abort) begin
+        early <= 1'b1;
+        early_full <= 1'b0;
+      end else if ((state == CHECK) || receive_abort) begin
+        early <= 1'b0;
+      end
+      if (early && take && !in_config && (beat_count == slot_beats - 12'd1)) begin
+        early_full <= 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -465,6 +532,8 @@ module slot_config
         CHECK: begin
           if (receive_abort || !legal) begin
             state <= DROP;
+          end else if (early && early_full) begin
+            state <= WAIT_FIRST;
           end else begin
             state <= FORWARD;
           end
@@ -490,23 +559,25 @@ module slot_config
   // --------------------------------------------------------------------------
   // A first beat that arrives mid-slot is left in the FIFO, so the next state
   // takes it once the cut slot is closed.
+  // While a slot started early is still being derived, a first beat waits,
+  // so only FORWARD ever cuts a slot on the input.
   always_comb begin
     case (state)
       WAIT_FIRST:  in_ready = entry_free || !beat_first || receive_abort;
       WAIT_SECOND: in_ready = 1'b1;
       FORWARD:     in_ready = in_config ? !beat_first : llr_ready;
       DROP:        in_ready = !(beat_first && !receive_abort);
-      default:     in_ready = 1'b0;
+      default:     in_ready = forwarding && (in_config ? !beat_first : llr_ready);
     endcase
   end
 
-  assign llr_valid = (state == FORWARD) && in_valid && !in_config && !receive_abort;
+  assign llr_valid = forwarding && in_valid && !in_config && !receive_abort;
   assign llr_data  = in_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_count <= 12'd0;
-    end else if (state != FORWARD) begin
+    end else if (!forwarding && !early) begin
       beat_count <= 12'd0;
     end else if (take && !in_config) begin
       beat_count <= beat_count + 12'd1;
@@ -727,6 +798,34 @@ module slot_config
   end
 
   // --------------------------------------------------------------------------
+  // End of the first segment
+  // --------------------------------------------------------------------------
+  // The first segment of a two-segment field holds ceil(R/2) of its R REs, so
+  // it is complete with the symbol after which at most floor(R/2) remain. The
+  // check runs a cycle behind the walk on the registered counts.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      class_half <= '0;
+      class_middle <= '0;
+      middle_found <= '0;
+    end else begin
+      if (state == BASIC) begin
+        middle_found <= '0;
+      end
+      if (state == RESIDUE) begin
+        class_half[residue_class] <= 15'(residue_split[14:1]);
+      end
+      for (int c = 0; c < CLASSES; c++) begin
+        if ((state != BASIC) && (state != RESIDUE) && class_present[c] && !middle_found[c]
+            && (remaining[c] <= class_half[c])) begin
+          class_middle[c] <= class_last[c];
+          middle_found[c] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Step division, reciprocals, triangle search
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
@@ -769,7 +868,7 @@ module slot_config
       end else if (entry_release[e]) begin
         entry_valid[e] <= 1'b0;
         entry_cut[e] <= 1'b0;
-      end else if (cut_now && (write_entry == 1'(e))) begin
+      end else if (cut_now && (state == FORWARD) && (write_entry == 1'(e))) begin
         entry_cut[e] <= 1'b1;
       end
     end
@@ -790,11 +889,6 @@ module slot_config
       entry_params[alloc_entry].ack <= field_info[0];
       entry_params[alloc_entry].part1 <= field_info[1];
       entry_params[alloc_entry].part2 <= field_info[2];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (state == POLAR) begin
       entry_params[alloc_entry].ack_region <= '{present: class_present[REGION], last: class_last[REGION],
                                                 step: class_spacing[REGION], count: class_members[REGION],
                                                 recip: recip_quotient[0][9:0]};
@@ -820,44 +914,56 @@ module slot_config
   logic [9:0] write_subcarriers;
   logic [3:0] write_first_ack;
 
-  assign begin_now  = (state == CHECK) && legal && !receive_abort;
+  assign begin_now  = ((state == CHECK) && legal && !receive_abort && !early) || early_begin;
   assign slot_begin = begin_now;
   assign slot_cut   = cut_now;
-  assign writing    = (state == FORWARD);
+  assign writing    = forwarding;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_entry <= 1'b0;
       write_entry <= 1'b0;
-    end else if (begin_now) begin
-      alloc_entry <= !alloc_entry;
-      write_entry <= alloc_entry;
+    end else begin
+      if (begin_now) begin
+        write_entry <= alloc_entry;
+      end
+      if ((state == CHECK) && legal && !receive_abort) begin
+        alloc_entry <= !alloc_entry;
+      end
     end
   end
 
   // Held from slot_begin, so a later first beat cannot disturb the descrambler.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_params.qm <= 4'd2;
-      write_params.prbs <= 6'd0;
-      write_params.dmrs_mask <= 14'd0;
-      write_params.c_init <= 31'd0;
-      write_params.symbol_beats <= 9'd0;
-      write_params.symbol_half <= 1'b0;
-      write_params.ack_small <= 2'd0;
+      held_params.qm <= 4'd2;
+      held_params.prbs <= 6'd0;
+      held_params.dmrs_mask <= 14'd0;
+      held_params.c_init <= 31'd0;
+      held_params.symbol_beats <= 9'd0;
+      held_params.symbol_half <= 1'b0;
+      held_params.ack_small <= 2'd0;
       small_last <= 4'd0;
       small_step <= 10'd1;
       small_count <= 10'd0;
       write_subcarriers <= 10'd0;
       write_first_ack <= 4'd0;
-    end else if (state == POLAR) begin
-      write_params.qm <= qm;
-      write_params.prbs <= prbs;
-      write_params.dmrs_mask <= dmrs_mask;
-      write_params.c_init <= c_init;
-      write_params.symbol_beats <= symbol_beats;
-      write_params.symbol_half <= (symbol_llrs[3:0] != 4'd0);
-      write_params.ack_small <= ack_small_present ? o_ack[1:0] : 2'd0;
+    end else if (early_capture) begin
+      held_params.qm <= first_qm;
+      held_params.prbs <= first_prbs;
+      held_params.dmrs_mask <= first_dmrs_mask;
+      held_params.c_init <= in_data[54:24];
+      held_params.symbol_beats <= first_symbol_beats;
+      held_params.symbol_half <= (first_symbol_llrs[3:0] != 4'd0);
+      held_params.ack_small <= 2'd0;
+    end else if ((state == POLAR) && !early) begin
+      held_params.qm <= qm;
+      held_params.prbs <= prbs;
+      held_params.dmrs_mask <= dmrs_mask;
+      held_params.c_init <= c_init;
+      held_params.symbol_beats <= symbol_beats;
+      held_params.symbol_half <= (symbol_llrs[3:0] != 4'd0);
+      held_params.ack_small <= ack_small_present ? o_ack[1:0] : 2'd0;
       small_last <= class_last[SMALL];
       small_step <= class_spacing[SMALL];
       small_count <= class_members[SMALL];
@@ -866,18 +972,30 @@ module slot_config
     end
   end
 
-  // Only POLAR and CHECK sit between the capture above and slot_begin, and
-  // neither accepts a first beat, so these stay with the slot being written.
+  // Nothing between the capture above and slot_begin accepts a first beat,
+  // so these stay with the slot being written. While a first beat is awaited
+  // no beat is taken, and the fields that slot_begin loads come straight from
+  // the input, so an early start can begin with its first beat. The rest is
+  // read two cycles later, from the capture.
+  always_comb begin
+    write_params = held_params;
+    if ((state == WAIT_FIRST) || (state == WAIT_SECOND)) begin
+      write_params.qm = first_qm;
+      write_params.dmrs_mask = first_dmrs_mask;
+      write_params.c_init = in_data[54:24];
+    end
+  end
+
   always_comb begin
     for (int l = 0; l < 14; l++) begin
-      write_params.ack_step[l] = 10'd1;
-      write_params.ack_count[l] = 10'd0;
-      if ((write_params.ack_small != 2'd0) && !write_params.dmrs_mask[l] && (4'(l) >= write_first_ack)) begin
+      held_params.ack_step[l] = 10'd1;
+      held_params.ack_count[l] = 10'd0;
+      if ((held_params.ack_small != 2'd0) && !held_params.dmrs_mask[l] && (4'(l) >= write_first_ack)) begin
         if (4'(l) == small_last) begin
-          write_params.ack_step[l] = small_step;
-          write_params.ack_count[l] = small_count;
+          held_params.ack_step[l] = small_step;
+          held_params.ack_count[l] = small_count;
         end else if (4'(l) < small_last) begin
-          write_params.ack_count[l] = write_subcarriers;
+          held_params.ack_count[l] = write_subcarriers;
         end
       end
     end

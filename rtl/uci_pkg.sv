@@ -90,6 +90,7 @@ package uci_pkg;
     logic [10:0]       n;
     logic [7:0]        t;
     logic [10:0]       k;
+    logic [3:0]        middle;
   } uci_field_t;
 
   typedef struct packed {
