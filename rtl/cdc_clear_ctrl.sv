@@ -19,11 +19,13 @@ module cdc_clear_ctrl (
   localparam logic [1:0] OPENING = 2'b10;
 
   localparam logic [3:0] QUIET_CYCLES = 4'd12;
+  localparam int         HOLD_CYCLES  = 10;
 
-  logic       close_request;
-  logic [3:0] quiet_count;
-  logic [1:0] peer_seen;
-  logic [1:0] state_next;
+  logic                   close_request;
+  logic [HOLD_CYCLES-1:0] own_held;
+  logic [3:0]             quiet_count;
+  logic [1:0]             peer_seen;
+  logic [1:0]             state_next;
 
   // ---------------------------------------------------------------------------
   // Close request
@@ -32,6 +34,22 @@ module cdc_clear_ctrl (
   // state bits must never see it inside their setup window.
   always_ff @(posedge clk) begin
     close_request <= ~(own_rst_n & peer_rst_n);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Own reset held
+  // ---------------------------------------------------------------------------
+  // A shift register, not a counter, so it is known after a long reset even
+  // in a four-state simulation that starts unknown. It also clears while the
+  // close request is low: a reset asserting right at an edge may be taken as
+  // released by the close request and as held here, and the count must then
+  // restart with the state machine.
+  always_ff @(posedge clk) begin
+    if (own_rst_n || !close_request) begin
+      own_held <= '0;
+    end else begin
+      own_held <= {own_held[HOLD_CYCLES-2:0], 1'b1};
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -102,6 +120,14 @@ module cdc_clear_ctrl (
         end
       end
     endcase
+
+    // Held-reset load
+    // After HOLD_CYCLES edges of own reset the peer has its close request and
+    // this side is closing, cleared, or opening towards a cleared peer, so the
+    // load is one Gray step. It gives the state a known value after power-up.
+    if (own_held[HOLD_CYCLES-1]) begin
+      state_next = CLEARED;
+    end
   end
 
   // Transfers need the open state, a quiet request and an open peer. Opening

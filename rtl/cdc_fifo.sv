@@ -5,7 +5,8 @@ module cdc_fifo #(
   parameter int WIDTH      = 8,
   parameter int DEPTH      = 8,
   parameter bit WRITE_PORT = 0,
-  parameter bit READ_PORT  = 0
+  parameter bit READ_PORT  = 0,
+  parameter int RESET_BITS = 0
 ) (
   input  logic             write_clk,
   input  logic             write_rst_n,
@@ -23,6 +24,7 @@ module cdc_fifo #(
 
   localparam int ADDR_BITS = $clog2(DEPTH);
   localparam int PTR_BITS  = ADDR_BITS + 1;
+  localparam int DATA_BITS = WIDTH - RESET_BITS;
 
   typedef logic [PTR_BITS-1:0] pointer_t;
 
@@ -60,10 +62,11 @@ module cdc_fifo #(
   pointer_t         read_binary;
   pointer_t         write_gray_seen;
   logic             read_empty;
+  logic             available;
   logic             pop;
   logic             load_data;
   logic             read_valid_q;
-  logic [WIDTH-1:0] read_data_q;
+  logic [WIDTH-1:0] read_entry;
 
   // ===========================================================================
   // Write side
@@ -167,10 +170,10 @@ module cdc_fifo #(
 
   assign read_binary = gray_to_binary(read_gray);
   assign read_empty  = read_gray == write_gray_seen;
+  assign available   = read_enable_next & ~read_empty;
 
   // Handshake gating
   assign read_valid = read_valid_q & read_rst_n & read_peer_rst_n;
-  assign read_data  = read_data_q;
 
   if (READ_PORT) begin : g_read_port
     logic load;
@@ -179,7 +182,7 @@ module cdc_fifo #(
     // shown while a reset holds valid low may be replaced, which drops it, and
     // that reset empties the FIFO anyway.
     assign load      = ~read_valid_q | read_ready;
-    assign pop       = load & read_enable_next & ~read_empty;
+    assign pop       = load & available;
     assign load_data = load;
 
     always_ff @(posedge read_clk) begin
@@ -193,7 +196,7 @@ module cdc_fifo #(
     logic take;
 
     assign take      = read_valid & read_ready;
-    assign pop       = read_enable_next & ~read_empty & (~read_valid_q | take);
+    assign pop       = available & (~read_valid_q | take);
     assign load_data = pop;
 
     always_ff @(posedge read_clk) begin
@@ -201,7 +204,7 @@ module cdc_fifo #(
     end
   end
 
-  // Read pointer and output register
+  // Read pointer
   always_ff @(posedge read_clk) begin
     if (read_clear) begin
       read_gray <= '0;
@@ -210,10 +213,37 @@ module cdc_fifo #(
     end
   end
 
-  always_ff @(posedge read_clk) begin
-    if (load_data) begin
-      read_data_q <= storage[read_binary[ADDR_BITS-1:0]];
+  // Output register
+  assign read_entry = storage[read_binary[ADDR_BITS-1:0]];
+
+  if (DATA_BITS > 0) begin : g_data_bits
+    logic [DATA_BITS-1:0] read_data_q;
+
+    always_ff @(posedge read_clk) begin
+      if (load_data) begin
+        read_data_q <= read_entry[DATA_BITS-1:0];
+      end
     end
+
+    assign read_data[DATA_BITS-1:0] = read_data_q;
+  end
+
+  // Control fields
+  // The upper RESET_BITS reset with the read side and load zero when no
+  // entry is taken, because a port output register reloads while valid is
+  // low and the entry under the read pointer may never have been written.
+  if (RESET_BITS > 0) begin : g_reset_bits
+    logic [RESET_BITS-1:0] read_control_q;
+
+    always_ff @(posedge read_clk) begin
+      if (!read_rst_n) begin
+        read_control_q <= '0;
+      end else if (load_data) begin
+        read_control_q <= available ? read_entry[WIDTH-1:DATA_BITS] : '0;
+      end
+    end
+
+    assign read_data[WIDTH-1:DATA_BITS] = read_control_q;
   end
 
 endmodule

@@ -542,7 +542,8 @@ module uci_demux
     .WIDTH      (156),
     .DEPTH      (8),
     .WRITE_PORT (1'b0),
-    .READ_PORT  (1'b1)
+    .READ_PORT  (1'b1),
+    .RESET_BITS (28)
   ) u_ldpc_fifo (
     .write_clk        (core_clk),
     .write_rst_n      (core_reset_n),
@@ -562,7 +563,8 @@ module uci_demux
     .WIDTH      (204),
     .DEPTH      (8),
     .WRITE_PORT (1'b0),
-    .READ_PORT  (1'b1)
+    .READ_PORT  (1'b1),
+    .RESET_BITS (12)
   ) u_polar_fifo (
     .write_clk        (core_clk),
     .write_rst_n      (core_reset_n),

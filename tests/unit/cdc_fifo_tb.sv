@@ -3,12 +3,15 @@
 // ----------------------------------------------------------------------------
 `timescale 1ps/1fs
 
-module cdc_fifo_tb;
+module cdc_fifo_tb #(
+  parameter int DEPTH = 8
+);
 
-  localparam int DEPTH         = 16;
   localparam int INPUT_WIDTH   = 129;
   localparam int LDPC_WIDTH    = 156;
   localparam int POLAR_WIDTH   = 204;
+  localparam int LDPC_CONTROL  = 28;
+  localparam int POLAR_CONTROL = 12;
 
   localparam real PERIOD_DMP   = 1.0e6 / 983.04;
   localparam real PERIOD_CORE  = 1.0e6 / 1105.92;
@@ -152,7 +155,7 @@ module cdc_fifo_tb;
     .read_data        (input_data)
   );
 
-  cdc_fifo #(.WIDTH(LDPC_WIDTH), .DEPTH(DEPTH), .WRITE_PORT(0), .READ_PORT(1)) u_ldpc_fifo (
+  cdc_fifo #(.WIDTH(LDPC_WIDTH), .DEPTH(DEPTH), .WRITE_PORT(0), .READ_PORT(1), .RESET_BITS(LDPC_CONTROL)) u_ldpc_fifo (
     .write_clk        (clk_core),
     .write_rst_n      (core_reset_n),
     .write_peer_rst_n (core_dec_reset_n),
@@ -167,7 +170,7 @@ module cdc_fifo_tb;
     .read_data        (ldpc_data)
   );
 
-  cdc_fifo #(.WIDTH(POLAR_WIDTH), .DEPTH(DEPTH), .WRITE_PORT(0), .READ_PORT(1)) u_polar_fifo (
+  cdc_fifo #(.WIDTH(POLAR_WIDTH), .DEPTH(DEPTH), .WRITE_PORT(0), .READ_PORT(1), .RESET_BITS(POLAR_CONTROL)) u_polar_fifo (
     .write_clk        (clk_core),
     .write_rst_n      (core_reset_n),
     .write_peer_rst_n (core_dec_reset_n),
@@ -542,6 +545,9 @@ module cdc_fifo_tb;
 
   always @(posedge clk_dec) begin
     if ($realtime > KNOWN_FROM && $isunknown({ldpc_valid, polar_valid})) fail("east valid unknown");
+    if ($realtime > KNOWN_FROM && $isunknown({ldpc_data[LDPC_WIDTH-1-:LDPC_CONTROL], polar_data[POLAR_WIDTH-1-:POLAR_CONTROL]})) begin
+      fail("east control fields unknown");
+    end
     if ((ldpc_valid && $isunknown(ldpc_data)) || (polar_valid && $isunknown(polar_data))) begin
       fail("east data unknown while valid");
     end
@@ -636,6 +642,54 @@ module cdc_fifo_tb;
       fail("polar FIFO read pointer jumped while the write side samples it");
     end
     polar_read_gray_last = 8'(u_polar_fifo.read_gray);
+  end
+
+  // ===========================================================================
+  // Clear handshake: state steps of one bit, and the load under a held reset
+  // ===========================================================================
+  // A side loaded cleared after its own reset has been held must not be open,
+  // and its peer must already have its close request, so no transfer there
+  // can see the loaded state or the pointer cleared with it.
+  int unsigned loads_from [4];
+
+  task automatic check_clear_side(string name, logic [1:0] state, logic [1:0] state_next,
+                                  logic held, logic peer_request);
+    if ($realtime <= KNOWN_FROM) begin
+      return;
+    end
+    if ($countones(state ^ state_next) > 1) begin
+      fail($sformatf("%s state steps from %b to %b", name, state, state_next));
+    end
+    if (held && state == 2'b00) begin
+      fail($sformatf("%s loaded cleared from open", name));
+    end
+    if (held && !peer_request) begin
+      fail($sformatf("%s loaded cleared before the peer's close request", name));
+    end
+    if (held) begin
+      loads_from[state]++;
+    end
+  endtask
+
+  always @(posedge clk_dmp) begin
+    check_clear_side("input FIFO write side", u_input_fifo.u_write_clear.state, u_input_fifo.u_write_clear.state_next,
+                     &u_input_fifo.u_write_clear.own_held, u_input_fifo.u_read_clear.close_request);
+  end
+
+  always @(posedge clk_core) begin
+    check_clear_side("input FIFO read side", u_input_fifo.u_read_clear.state, u_input_fifo.u_read_clear.state_next,
+                     &u_input_fifo.u_read_clear.own_held, u_input_fifo.u_write_clear.close_request);
+    check_clear_side("LDPC FIFO write side", u_ldpc_fifo.u_write_clear.state, u_ldpc_fifo.u_write_clear.state_next,
+                     &u_ldpc_fifo.u_write_clear.own_held, u_ldpc_fifo.u_read_clear.close_request);
+    check_clear_side("polar FIFO write side", u_polar_fifo.u_write_clear.state, u_polar_fifo.u_write_clear.state_next,
+                     &u_polar_fifo.u_write_clear.own_held, u_polar_fifo.u_read_clear.close_request);
+  end
+
+  always @(posedge clk_dec) begin
+    check_clear_side("LDPC FIFO read side", u_ldpc_fifo.u_read_clear.state, u_ldpc_fifo.u_read_clear.state_next,
+                     &u_ldpc_fifo.u_read_clear.own_held, u_ldpc_fifo.u_write_clear.close_request);
+    check_clear_side("polar FIFO read side", u_polar_fifo.u_read_clear.state, u_polar_fifo.u_read_clear.state_next,
+                     &u_polar_fifo.u_read_clear.own_held, u_polar_fifo.u_write_clear.close_request);
   end
 
   // ===========================================================================
@@ -815,6 +869,8 @@ module cdc_fifo_tb;
 
     $display("seed %0d overlap %0d: resets dmp %0d core %0d dec %0d", seed, overlap,
              assert_times[DMP].size(), assert_times[CORE].size(), assert_times[DEC].size());
+    $display("held-reset loads: from closing %0d, cleared %0d, opening %0d", loads_from[1], loads_from[3],
+             loads_from[2]);
     for (int s = 0; s < 3; s++) begin
       $display("stream %0d: accepted %0d delivered %0d lost at resets %0d", s,
                accepted_count[s], delivered_count[s], lost_count[s]);
