@@ -94,7 +94,8 @@
       "+test=reset_dec",
       "+test=reset_core",
       "+test=back_to_back",
-      "+test=workload"
+      "+test=workload",
+      "+test=random"
     ]
   },
   "spec": "doc/spec.rst",

@@ -53,11 +53,14 @@ SCAN_CLK      100 MHz       test controller                  30 ps, 10 ps
 ============  ============  ===============================  ============================
 
 The clock pins are on the south edge, each below its domain: ``clk_dmp``
-west, ``clk_core`` centre and ``clk_dec`` east. The insertion delay inside the block is at most 350 ps per
-domain (CLK_CORE planned at 330 ps, CLK_DEC at 300 ps), and the Liberty model
-carries the achieved values. The demapper and decoder clusters must account
-for the block's insertion on CLK_DMP and CLK_DEC when they balance their own
-trees against the port budgets of section 4.
+west, ``clk_core`` centre and ``clk_dec`` east. The insertion delay inside the
+block is at most 350 ps per domain (CLK_CORE planned at 330 ps, CLK_DEC at
+300 ps), and the Liberty model carries the achieved values. The clock tree of
+the run record "Clock tree insertion and bank offsets" gives 322.6 ps on
+CLK_CORE, 161.9 ps on CLK_DMP and 203.8 ps on CLK_DEC at SS. The demapper
+and decoder clusters must account for the block's insertion on CLK_DMP and
+CLK_DEC when they balance their own trees against the port budgets of
+section 4.
 
 ----------------------------------------------------------------------------
 3  Resets
@@ -98,6 +101,11 @@ high. ``ldpc_ready`` and ``polar_ready`` fan out inside the block to the load
 enable of about 160 and 210 output flops, which is why the decoder cluster must
 keep to its 500 ps budget on these two pins exactly.
 
+The control fields of both east ports read 0 while the port is idle and after
+every reset, so a decoder that samples them without valid sees no stray
+start, last or abort. The data lanes have no reset and may be unknown while valid is
+low.
+
 The SoC constraints should bound the block's crossings no further. Inside the
 block they are bounded by ``set_max_delay -ignore_clock_latency`` of at most
 0.9 ns with ``set_false_path -hold``, and no clock groups are declared.
@@ -106,8 +114,9 @@ block they are bounded by ``set_max_delay -ignore_clock_latency`` of at most
 5  Floorplan and abutment
 ----------------------------------------------------------------------------
 
-The outline is a rectangle of 3:2 with the long side north-south, about
-216 um by 324 um of core, and it is fixed at RTL freeze. The pins are placed as
+The outline is a rectangle of 3:2 with the long side north-south, and it is
+fixed at RTL freeze. The current RTL gives a core of 237.9 x 356.9 um in a
+block of 242.2 x 361.3 um (``make floorplan``). The pins are placed as
 below.
 
 =============  ============================================  =============================

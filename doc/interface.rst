@@ -225,6 +225,9 @@ remaining cases.
 * A beat 0 that arrives before the current slot's last LLR beat cuts that
   slot. The cut slot is discarded as described in section 7, and the new slot
   starts.
+* A slot can begin to be written before all of its checks have ended, and a
+  check that fails late makes it illegal all the same. Its beats are taken at
+  full rate, and nothing leaves for it on either east port.
 
 ----------------------------------------------------------------------------
 3  Content of the east streams
@@ -315,7 +318,8 @@ T (T + 1) / 2 at least E.
 
 Each position of the mother code holds the sum of every LLR mapped to it,
 starting from 0, saturated to -512..511 after each addition. A placeholder x
-adds 0. The marks are set as follows, and a marked position has sum 0.
+adds 0, and so does a CSI part 2 LLR on an RE that a 1 or 2-bit HARQ-ACK
+overwrites. The marks are set as follows, and a marked position has sum 0.
 
 ================  ============================================================
 Mark              Positions
@@ -346,7 +350,17 @@ A beat is transferred on a rising ``clk_dec`` edge at which ``*_valid`` and
 ``*_ready`` are both high, as on the west port. The block holds a beat and its
 fields until the transfer. ``*_ready`` may change at any edge, and the decoder
 must not wait for ``*_valid`` before raising ``*_ready``. With ready held high,
-a port carries up to one beat per cycle.
+a port carries up to one beat per cycle. Every port of the block, west and
+east, follows this rule, and no port has a ready latency.
+
+While an east port is idle, with ``*_valid`` low and no beat waiting for it,
+and from every reset behind it until its first beat, its control fields read
+0. These are ``ldpc_block``,
+``ldpc_position``, ``ldpc_count``, ``ldpc_last``, ``ldpc_start`` and
+``ldpc_abort`` on the LDPC port, and ``polar_field``, ``polar_index``,
+``polar_last``, ``polar_start`` and ``polar_abort`` on the polar port. The
+data lanes (``ldpc_data``, ``polar_data``) are undefined while valid is low
+and may hold stale or unknown values.
 
 4.2  LDPC beats
 ===============
@@ -392,8 +406,12 @@ Field               Value
 ``polar_abort``     0
 ==================  ========================================================
 
-The order between the segments of one slot is free. The block normally sends
-them in the order in which their last LLR arrives, and the decoder tells them
+The order between the fields of one slot, and between the segments of a
+field, is free. The block normally sends them in the order in which they
+complete, that is, in the order in which the last LLR of each segment
+arrives. The two segments of a field are handled as separate fields, so the
+first segment of a two-segment field can leave before the other fields of
+the slot, and before its own second segment. The decoder tells the segments
 apart by ``polar_field``. A slot without UCI sends nothing on this port.
 
 ----------------------------------------------------------------------------
@@ -416,12 +434,15 @@ beats are sent only after a discard (section 7).
 ----------------------------------------------------------------------------
 
 In sustained operation ``dmp_ready`` stays high and the block takes one beat
-per ``clk_dmp`` cycle. ``dmp_ready`` falls in three cases. A third slot's
+per ``clk_dmp`` cycle. ``dmp_ready`` falls in four cases. A third slot's
 configuration waits until the oldest slot held has been read out of the banks,
 because the block holds two slots (one being read, one being written). The
 banks hold 4,096 rows, and the input stops while the next row is not yet free.
-The input FIFO fills while either east port is held back. No beat is lost or
-repeated in any of these cases.
+The input FIFO fills while either east port is held back. A slot with a 1 or
+2-bit HARQ-ACK is written only once its whole configuration has been derived,
+so its first LLR beats can wait for up to about 48 ``clk_dmp`` cycles. Every
+other slot is written from its first LLR beat on, while its configuration is
+still being derived. No beat is lost or repeated in any of these cases.
 
 A slot is at most 3,672 LLR beats plus 2 configuration beats, which take
 4,133 CLK_CORE cycles at the full ``clk_dmp`` rate. The slot figure is the
@@ -459,7 +480,9 @@ own, so no transfer is half seen. Beats accepted on ``dmp_*`` before
 ``rst_core_n`` has closed the port are dropped. A port output rises no
 earlier than the first edge of its clock after the last reset behind it has
 released, which is its own and ``rst_core_n``. A reset of one domain therefore
-never changes a port of another domain in mid-cycle.
+never changes a port of another domain in mid-cycle. The control fields of
+the east ports are 0 after every reset behind them, until the first beat
+(section 4.1).
 
 7.2  Effect of each reset alone
 ===============================
@@ -508,6 +531,8 @@ The rules above give the following checks, from the port signals alone.
   high after any release is taken, and its slot is complete on both ports.
 * A decoder that raises ready in the first cycle after any release receives
   the abort beat first, where one is due.
+* No control field of an east port is unknown once the resets behind it have
+  released.
 
 ----------------------------------------------------------------------------
 8  Shared resources and ordering
@@ -538,7 +563,8 @@ A FIFO full and empty at once       Both flags are conservative. The write side 
                                     is lost or repeated.
 A configuration beat while the      The slot is taken and written while the previous slot
 previous slot is still read         is read. A third slot waits at ``dmp_*`` (section 6).
-Polar segments of one slot          Order free, each segment consecutive (section 4.3).
+Polar segments of one slot          Order free, normally the order of completion, each
+                                    segment consecutive (section 4.3).
 LDPC and polar ports                Independent. Slot order holds on each port alone.
 Abort beat and beats of earlier     The abort beat follows them (section 5).
 slots

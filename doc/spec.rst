@@ -19,7 +19,8 @@ symbol order, led by two configuration beats. The block writes the slot into
 sixteen single-port banks, walks HARQ-ACK, CSI part 1, CSI part 2 and data in
 codeword order, sends the data codeword to the LDPC decoder and the
 accumulated UCI codewords to the polar decoder. It is one flat level in ASAP7
-with 18 SRAM macros and about 50,000 cells, and it runs at 1,105.92 MHz.
+with 18 SRAM macros, and it runs at 1,105.92 MHz. The requirements estimate
+about 50,000 cells, and the current RTL synthesizes to 96,134 (section 4.3).
 
 The scope is one layer, CP-OFDM, a PUSCH of 14 symbols, modulation orders 2,
 4, 6 and 8, 1 to 51 PRBs, no frequency hopping and no PT-RS. DMRS symbols
@@ -73,13 +74,15 @@ Unit                       Function
 =========================  ===================================================================
 ``cdc_fifo`` (x3)          Input FIFO (CLK_DMP to CLK_CORE), LDPC and polar output FIFOs
                            (CLK_CORE to CLK_DEC). Gray pointers, two-flop synchronizers, flop
-                           storage, 16 entries. The port side holds the pin flops.
+                           storage, 8 entries. The port side holds the pin flops, and the
+                           control fields of the east output registers have a reset.
 ``reset_ctrl``             One reset synchronizer per domain and the copies of the other
                            domains' resets (section 6.2).
 ``slot_config``            Captures and checks the two configuration beats, derives the RE
                            allocation of TS 38.212 section 6.2.7, the segmentation, K_r, N,
                            the rate-matching mode, T and the code block lengths. Holds two
-                           slots, one being written and one being read.
+                           slots, one being written and one being read, and starts most
+                           slots with their first beat (section 2.5).
 ``descrambler``            Gold sequence 16 bits per cycle, with x2 advanced by 1,600 through
                            a fixed GF(2) matrix at slot start. Negates LLRs and resolves the
                            y placeholder. Advances by 8 on a half beat.
@@ -104,19 +107,22 @@ Unit                       Function
 The order inside CLK_CORE is input FIFO read, ``slot_config`` and
 ``descrambler``, bank write register, bank, and on the read side walker, bank
 read, ``read_crossbar``, fetch register, ``corner_turn`` or
-``polar_rate_recovery``, output FIFO. The latencies below are the estimates
-that the cycle model of section 5 uses. They are replaced by the RTL's own
-figures once the sustained run reports them.
+``polar_rate_recovery``, output FIFO. The table below gives the latencies that
+the cycle model of section 5 assumes, and the RTL's own figure where one has
+been measured.
 
-=======================================  ==========================
-Stage                                    Latency
-=======================================  ==========================
-``dmp_*`` pin to core side of FIFO       3 CLK_CORE cycles
-FIFO read to bank write                  2 cycles
-Beat 1 to walker tables ready            64 cycles
-Bank read to fetch register              2 cycles
-Output FIFO write to read side           2 CLK_DEC cycles
-=======================================  ==========================
+=======================================  ====================  ===============================
+Stage                                    Cycle model           RTL
+=======================================  ====================  ===============================
+``dmp_*`` pin to core side of FIFO       3 CLK_CORE cycles     not measured
+FIFO read to bank write                  2 cycles              not measured
+Configuration to walker tables ready     64 cycles             48 CLK_DMP cycles, hidden
+                                                               behind the LLR writes when the
+                                                               slot starts early
+UCI request to response                  not modelled          15 to 16 cycles
+Bank read to fetch register              2 cycles              not measured
+Output FIFO write to read side           2 CLK_DEC cycles      not measured
+=======================================  ====================  ===============================
 
 2.3  Walkers
 ============
@@ -125,10 +131,19 @@ Output FIFO write to read side           2 CLK_DEC cycles
 slot as it is written, tile by tile, and reads the rows of each tile of 16
 data REs (Qm rows, more where UCI REs lie between them). Its UCI walker starts
 a field segment once the last LLR of that segment is in the banks, in the
-order in which segments complete. The polar unit asks for codeword positions
-as column segments of its triangle, at most 16 consecutive positions each, and
-the UCI walker maps them to bank rows, fetches and gathers them, and answers in
-request order.
+order in which segments complete. The two segments of a field are walked as
+separate fields, so the first segment starts once its own REs are written,
+which is about half way through the field's REs, and does not wait for the
+second. The polar unit asks for codeword positions as column segments of its
+triangle, at most 16 consecutive positions each, and the UCI walker maps them
+to bank rows, fetches and gathers them, and answers in request order.
+
+The UCI walker answers a request 15 to 16 cycles after taking it. The time
+goes to the rank of the position, the split into REs, seven mapping stages,
+the bank read, the fetch and the gather. The walker keeps the layout of the
+current symbol and that of the symbol left last, because a band of the
+triangle sweeps the segment and then returns to its start. A miss that the
+spare entry covers costs one cycle instead of a new lookup.
 
 Both walkers share ``FETCH_WIDTH`` reads per cycle to distinct banks, and the
 data walker is served first. Neither reads the bank that
@@ -137,16 +152,20 @@ A symbol is reported read once both walkers have passed it, and only then are
 its rows freed.
 
 On REs where a 1 or 2-bit HARQ-ACK overwrites data or CSI part 2, the walker
-hands the overwritten field an LLR of 0. It also sets the x placeholders of
-that HARQ-ACK to 0 on the read side.
+hands the overwritten field an LLR of 0. The descrambler writes 0 on the x
+placeholders of such a HARQ-ACK and on lanes 8 to 15 of a half beat, so the
+banks hold 0 there.
 
 2.4  Polar rate recovery
 ========================
 
 A polar segment is received as column segments of its triangle, T rows by T
-columns. The unit gathers a tile of 16 triangle rows by 32 columns, then steps
-through it triangle row by triangle row while the next tile is gathered, so it
-holds two tiles of 512 LLRs. A carry register for each row keeps the unaligned
+columns. The unit keeps up to 24 requests in flight, which covers the walker's
+latency of 16 cycles at one request per cycle with a few cycles to spare.
+Eight would cap the polar path at about 0.45 requests per cycle. The unit
+gathers a tile of 16 triangle rows by 32 columns, then steps through it
+triangle row by triangle row while the next tile is gathered, so it holds two
+tiles of 512 LLRs. A carry register for each row keeps the unaligned
 remainder of that row, so that every accumulation step covers one whole
 16-position row of the mother code. With 32 columns each triangle row supplies
 two adjacent mother rows, one in each accumulation buffer, and the unit issues
@@ -159,6 +178,26 @@ which matters where N is below 16.
 After the last step of a segment the unit drains the mother code in natural
 order, reading each row and writing 0 behind it, so the next use of that half
 starts from 0. Both buffers are also cleared after reset.
+
+The unit's own testbench measures 1.27 cycles per buffer row at T = 128. Five
+fields of E = 8,192 take 3,361 cycles at a walker latency of 16, against
+6,655 with 8 requests in flight.
+
+2.5  Slot start
+===============
+
+A slot needs its whole configuration only where a 1 or 2-bit HARQ-ACK is
+present, because only then does the descrambler need the placeholder tables
+as it writes. Every other slot starts with its first configuration beat,
+provided that the checks on that beat alone pass (PRBs 1 to 51, a DMRS mask
+that is neither empty nor full, and C at least 1). Its LLR beats are then
+written while ``slot_config`` derives the rest, which takes 48 CLK_DMP
+cycles. A slot with a 1 or 2-bit HARQ-ACK starts once the derivation ends, and
+the input waits for it.
+
+A slot started early can still fail a later check. It is then cut, and
+nothing leaves for it on either east port. The next slot starts at the first
+bank row past it.
 
 ----------------------------------------------------------------------------
 3  Memories
@@ -185,6 +224,15 @@ bank does a write or a read in a cycle, and the write wins. The walkers plan
 each cycle's reads from the write announced in the cycle before and never read
 the bank being written, so no read is lost. The access time is 218 ps, with
 50 ps setup and hold on every input.
+
+The Liberty of both macros has a single typical corner, which the timing at SS
+and FF uses unchanged. The access time, the setup and hold of the macro pins
+and every slack on a path into or out of a macro are therefore estimates.
+
+The kit's simulation model of ``fakeram_256x128`` ORs the write data into the
+stored word. A row written a second time, which happens from the second full
+slot on as the ring wraps, then reads back corrupted. Every simulation of the
+block therefore uses a model that overwrites the word.
 
 The ring holds the largest slot plus 424 rows, which is 1.39 symbols of 306
 rows at 51 PRBs and 256QAM. Row padding at a half beat costs half a row per
@@ -250,7 +298,32 @@ at one tile per Qm beats. The polar path takes at least 576 requests and 512
 steps for a segment of 8,192 LLRs, plus a drain of 64 cycles, so about 640
 cycles. A segment whose last LLR arrives later than about 4,600 - 640 - 100
 cycles into the slot therefore cannot meet the figure, whatever the fetch
-width.
+width. The slack of the accumulation loop rests on the macro's typical
+Liberty (section 3.1) and is an estimate.
+
+4.3  Fetch width
+================
+
+``FETCH_WIDTH`` is 4 in the plan, and the trial synthesis was to settle it
+against the block's estimated size of about 50,000 cells. The trial
+synthesis, recorded in the run record "Trial synthesis and global placement",
+section 2, gave the counts below for the RTL of that time.
+
+=============  ========  =========  =====================
+FETCH_WIDTH    Cells     Registers  Slot figure, heaviest
+=============  ========  =========  =====================
+3              110,166   24,042     4,505
+4              114,157   24,316     4,451
+5              116,866   24,590     not measured
+6              119,394   24,864     not measured
+=============  ========  =========  =====================
+
+No legal width comes near 50,000 cells, so area cannot choose the width, and
+it stays at the planned 4. Each step of width costs about 2,700 cells. The
+slot figures are from the sustained run of the testbench on the current RTL.
+Width 3 leaves the heaviest kind 54 cycles later than width 4, still within
+the limit. The current RTL synthesizes at width 4 to 96,134 cells, of which
+26,051 are registers (``make synth``).
 
 ----------------------------------------------------------------------------
 5  Cycle model
@@ -352,13 +425,38 @@ correctly and leaves later, by up to 583 cycles.
 5.3  What the model leaves out
 ==============================
 
-The pipeline latencies of section 2.2 are estimates. The drain is taken as 64
+The pipeline latencies of section 2.2 are estimates, and the model answers a
+polar request without the walker's latency of 15 to 16 cycles. It also keeps
+the input FIFO at 16 entries, where the RTL has 8. The drain is taken as 64
 cycles for every mother code, which is pessimistic below N = 1,024. The
-model checks no data, so the sustained run of the testbench remains the
-measurement of record. With 16 x 16 tiles in place of 16 x 32
+model checks no data, so the sustained run of the testbench is the
+measurement of record (section 5.4). With 16 x 16 tiles in place of 16 x 32
 (``python3 model/cycle_model.py --fetch-width 4 --tile-columns 16``) the model
 gives 5,591 cycles for the heaviest kind, which shows why the wider tile is
 needed.
+
+5.4  Measured slot figures
+==========================
+
+The sustained run of the testbench (``+test=workload``, as the sign-off
+command's bench check runs it) sends two typical slots, a late HARQ-ACK slot,
+a heaviest slot and a typical slot back to back at width 4, and compares
+every beat with the reference model. Its figures are given below next to the
+model's. Margin is 4,600 less the measured figure.
+
+=================  ===========  =============  ========
+Kind               Model        Testbench run  Margin
+=================  ===========  =============  ========
+typical            4,155        4,159          441
+late HARQ-ACK      4,161        4,166          434
+heaviest UCI       4,269        4,451          149
+=================  ===========  =============  ========
+
+The input never stalls in that run. The LDPC port sets the figure of the
+typical and late kinds, which come within a few cycles of the model. The
+polar port sets that of the heaviest kind, which is 182 cycles later than the
+model, whose polar path has no request latency. At width 3 the same run
+gives 4,505 for the heaviest kind.
 
 ----------------------------------------------------------------------------
 6  Clocks, resets and crossings
@@ -386,6 +484,21 @@ most 80 ps outside the planned offsets. CLK_CORE is planned at 330 ps with
 its far corners as the critical sinks, and CLK_DEC at 300 ps at the east port
 flops.
 
+The clock tree of the run record "Clock tree insertion and bank offsets"
+achieves the insertion delays below, on extracted wires without OCV.
+
+============  ============  ============
+Clock         SS            FF
+============  ============  ============
+CLK_CORE      322.6 ps      219.8 ps
+CLK_DMP       161.9 ps      not recorded
+CLK_DEC       203.8 ps      not recorded
+============  ============  ============
+
+The clock stage replaces the RTL's small clock gates and clock muxes with
+stronger cells of the same function before the tree is built, because their
+branches were the deepest and set the insertion delay.
+
 6.2  Resets
 ===========
 
@@ -407,8 +520,36 @@ other side's closes, showing empty on the read side and full on the write
 side, and clears its pointer only after it has seen the other side closed too.
 A synchronizer therefore never samples a pointer that changes by more than one
 Gray bit, and no stale entry can be replayed. Both sides reopen once every
-reset involved has released. The effect of each reset alone at the ports is
-given in section 7 of the Pipsissewa-UCIDM Port Interface.
+reset involved has released, at most about 18 cycles after the last release.
+The effect of each reset alone at the ports is given in section 7 of the
+Pipsissewa-UCIDM Port Interface.
+
+Each side of the handshake has the four states below, coded so that each
+step changes one bit and the other side, which samples the state through two
+synchronizers, never sees two bits change at once.
+
+==========  ======  ==========================================================
+State       Code    Meaning
+==========  ======  ==========================================================
+open        00      transfers allowed
+closing     01      closed, pointer frozen, waiting for the other side to close
+cleared     11      closed and pointer cleared
+opening     10      waiting for the other side to leave cleared
+==========  ======  ==========================================================
+
+The state registers have no reset of their own, because a reset of one side
+must not move its state past the other side's view of it. Instead, once a
+side's own reset has been held for ten edges of its clock, the side loads the
+cleared state at every edge. By then the other side has its close request and
+this side is closing, cleared or opening towards a cleared peer, so the load
+is a single step of the code, which a timed model of the handshake proves.
+The load gives the state a known value after power-up, which the four-state
+reset check needs.
+
+The control fields of the east output registers (the upper 28 bits of the LDPC
+FIFO word and the upper 12 of the polar FIFO word) reset with the port's own
+reset and load 0 whenever no entry is taken, so they are never unknown. The
+data lanes below them have no reset.
 
 6.3  Crossings
 ==============
@@ -423,10 +564,10 @@ domains is still timed.
 Every port uses the ordinary valid and ready rule. On the east ports the beat
 leaves from the output flops at the pin, and ``*_ready`` drives their load
 enable through one gate and its buffer tree, a pin-to-register path within the
-500 ps input budget. No input reaches an output without a flop. A FIFO of 16
-entries covers
-the pointer round trip through two synchronizers and the pin stages (about 10
-cycles of the slower clock) at one beat per cycle.
+500 ps input budget. No input reaches an output without a flop. Each FIFO has
+8 entries. The FIFO's own testbench measures one beat per cycle of the slower
+clock on all three crossings at that depth, with the far side always ready,
+and 16 entries would add about 3,900 flops for no gain in rate.
 
 ----------------------------------------------------------------------------
 7  Timing structure
@@ -461,6 +602,26 @@ Early bank clocks cost hold at FF on the bank inputs, and the 50 ps hold of
 every macro input needs room for buffers at the pin edges. Hold buffers stay
 under 10 % of the standard-cell area and SLVT under 35 % of the cells.
 
+With every offset at zero, the bank read paths met at SS by 121 to 146 ps and
+the bank write paths by 74 to 99 ps, so neither needs an offset to close.
+The banks are nevertheless planned 10 ps early, which adds that much read
+time and takes it off the hold of the bank inputs at FF, and the fetch
+registers stay at 0. The table below gives the plan and what the clock tree
+of the run record "Clock tree insertion and bank offsets" achieves, in ps
+from the mean arrival of the balanced CLK_CORE sinks.
+
+=================  ========  ======================  ======================
+Group              Planned   Worst error at SS       Worst error at FF
+=================  ========  ======================  ======================
+Banks 0 to 15      -10       11.3                    9.4
+Fetch registers    0         6.1                     4.3
+=================  ========  ======================  ======================
+
+Every group is within the 15 ps allowed. The same run has 2.2 % of the cell
+area in hold buffers, a bank read setup slack of +146.9 ps at SS and an
+accumulation loop slack of +30.2 ps at SS. These slacks and the bank
+arrivals rest on the macros' typical Liberty (section 3.1) and are estimates.
+
 ----------------------------------------------------------------------------
 8  Floorplan
 ----------------------------------------------------------------------------
@@ -486,6 +647,11 @@ so the banks sit in two tiers of eight along the north and south edges, and the
 logic runs in a band between them in data-flow order, west to east. If the
 trial area gives a core of at least 340 um height, columns of four banks
 facing a central spine are the alternative to compare.
+
+The cells of the current RTL take 15,164 um2, so the 48 % outline comes out at
+a core of 237.9 x 356.9 um (``make floorplan``). That height is above 340 um,
+and the columns of four banks were not built for comparison. The tiers of
+eight were kept.
 
 8.2  Regions
 ============
@@ -541,8 +707,9 @@ the top level.
 9.1  Current
 ============
 
-The load for the static analysis is given below. The cell figure is an
-estimate until the sustained run gives the activity.
+The load for the static analysis is given below. Every figure in it is an
+estimate. The cell figure was made for about 50,000 cells, before the
+sustained run gave the activity.
 
 ==========================  ==============================  ==========
 Load                        Basis                           Power
@@ -588,39 +755,75 @@ half the pitch. The static IR analysis at sign-off gives the figure of record.
 In ``scan_shift``, ``scan_mode`` selects SCAN_CLK into every domain and
 ``scan_en`` is high. Flops are swapped to scan flops after the floorplan and
 stitched by location after the first global placement into 32 chains from
-``scan_in`` to ``scan_out``. Each chain stays inside one functional domain, no
-chain holds more than 1,000 flops, and no chain ends on a synchronizer's first
-stage. Registers with a planned offset form their own chain segments, ordered
-by clock arrival, with a lockup latch at each entry and exit. Clock gates have
-their test enable tied to ``scan_en``. The functional mode holds ``scan_mode``
-and ``scan_en`` low by case analysis.
+``scan_in`` to ``scan_out``. Each chain stays inside one functional domain and
+no chain holds more than 1,000 flops. The synchronizer stages stay out of the
+chains. Clock gates have their test enable tied to ``scan_en``. The functional
+mode holds ``scan_mode`` and ``scan_en`` low by case analysis.
 
-The input FIFO's storage is written on CLK_DMP, so the CLK_DMP domain holds
-about 2,300 flops and needs three chains. The CLK_DEC domain (about 400 port
-and pointer flops) needs one, and CLK_CORE takes the rest.
+The plan ordered the registers with a planned offset into chain segments of
+their own, with a lockup latch at each entry and exit. The chains are
+stitched by location within each domain, and the lockup latches are not
+built, because the planned offsets came out at only -10 ps on the banks and 0
+on the fetch registers. Scan shift hold at FF has not been checked against
+this, so the point stays open (design review, DR-9).
+
+The input FIFO's storage is written on CLK_DMP. With 8 entries the placement
+of the current RTL (``make place``) gives the CLK_DMP domain two chains of
+about 590 flops and the CLK_DEC domain one of 404. CLK_CORE takes the other
+29, the longest at 841 flops.
 
 ----------------------------------------------------------------------------
 11  Verification
 ----------------------------------------------------------------------------
 
 The self-checking testbench is written from the Pipsissewa-UCIDM Port
-Interface, with a reference model of the slot. Besides random legal slots, it
-runs the directed cases below, which come from the design review.
+Interface, with a reference model of the slot, and compares every east beat
+with the model. Its runs are listed below. The sign-off command's bench check
+runs the first eleven, and all of them pass there. The random run is not in
+that list, and it passes when run alone on the same RTL.
 
-==============================================  ==============================================
-Test                                            Checks
-==============================================  ==============================================
-Sustained workload, three kinds back to back    slot figure at most 4,600, no input stall,
-                                                activity for power
-Each reset alone at random phases, including    no transfer while a reset behind the port is
-just before an edge, in mid-traffic and at      low, slots complete or aborted, an access in
-cycle 2,000 of slot 2                           the first cycle after release
-1 and 2-bit HARQ-ACK at Qm 2, 4, 6 and 8 with   reserved REs from G_ACK_rvd, placeholders,
-reserved REs, with and without CSI              lane fold, CSI part 1 around reserved REs
-Reset between configuration beat 0 and 1        the later beat 1 is not taken as a slot start
-Odd PRBs at QPSK and 64QAM                      half beats and the scrambling sequence
-Polar fields at T = 64 and T = 128, E = 8,192   cycles per row, sums against the model
-Two slots with different CSI payloads           no stale sum from the previous codeword
-rst_dec_n while the ports carry different       abort beats queued behind intact slots, no
-slots                                           slot without its start beat
-==============================================  ==============================================
+================  ================================================================
+Run               Checks
+================  ================================================================
+smoke             a few small slots, also with every domain on SCAN_CLK
+modulation        every Qm, 1 to 51 PRBs, odd PRBs at QPSK and 64QAM (half beats
+                  and the scrambling sequence)
+small_ack         1 and 2-bit HARQ-ACK at every Qm with reserved REs, over data and
+                  over CSI part 2, placeholders and the lane fold
+fields            every field kind, two-segment fields, T = 64 and T = 128, and a sum
+                  that saturates
+backpressure      full banks, then stalls of each decoder port
+illegal           every illegal configuration, stray beats, cut slots, a reset
+                  inside the configuration beats
+reset_dmp,        each reset alone in mid-traffic, at cycle 2,000 of the second
+reset_dec,        workload slot, just before an edge, inside the configuration
+reset_core        beats, and while the two east ports carry different slots
+back_to_back      equal configurations with different UCI payloads, so no stale sum
+                  survives from the previous codeword
+workload          the sustained run of section 5.4, slot figure and input stall
+random            legal configurations drawn at random, with random gaps and
+                  back-pressure
+================  ================================================================
+
+Assertions in the testbench hold every port closed under its resets. The
+units below have benches of their own.
+
+=========================  =====================================================
+Unit bench                 Checks
+=========================  =====================================================
+``cdc_fifo``               the three FIFOs with the reset control, each reset
+                           alone at random phases, a scoreboard for lost and
+                           repeated beats, the rate at 8 entries, and the east
+                           control fields never unknown (240 seeds)
+``reset_ctrl``             own resets, the copies of the other domains' resets
+                           and the scan bypass, with each reset alone and
+                           overlapping at sweeping phases (30 seeds)
+``descrambler``            24,160 beats against a bit-serial Gold model
+``bank_write_ctrl``        22,738 rows with wrap, full banks and cut slots
+``polar_rate_recovery``    53 fields against its own rate-matching model, cycles
+                           per row at T = 64 and T = 128
+=========================  =====================================================
+
+The project's own checks add a four-state simulation that no control output
+is unknown after reset, on the RTL and on the synthesized netlist, and a scan
+shift simulation through every chain.
