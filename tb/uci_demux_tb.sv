@@ -109,9 +109,18 @@ module uci_demux_tb;
     .polar_abort   (polar_abort)
   );
 
+  // domain clocks as the design selects them
+  logic core_clock;
+  logic dmp_clock;
+  logic dec_clock;
+
+  assign core_clock = scan_mode ? scan_clk : clk_core;
+  assign dmp_clock  = scan_mode ? scan_clk : clk_dmp;
+  assign dec_clock  = scan_mode ? scan_clk : clk_dec;
+
   longint core_cycles = 0;
 
-  always @(posedge clk_core) core_cycles <= core_cycles + 1;
+  always @(posedge core_clock) core_cycles <= core_cycles + 1;
 
   // ==========================================================================
   // Error reporting
@@ -207,7 +216,7 @@ module uci_demux_tb;
     end
   endfunction
 
-  always @(posedge clk_dmp) begin : demapper
+  always @(posedge dmp_clock) begin : demapper
     if (dmp_valid && dmp_ready) begin
       west_accept(west_bus);
       if (west_queue.size() > 0 && west_queue[0].slot == west_bus.slot && west_queue[0].number == west_bus.number) begin
@@ -254,13 +263,13 @@ module uci_demux_tb;
   bit  polar_hold          = 1'b0;
   bit  east_force_ready    = 1'b0;
 
-  always @(posedge clk_dec) begin : ldpc_decoder
+  always @(posedge dec_clock) begin : ldpc_decoder
     if (ldpc_valid && ldpc_ready) ldpc_receive();
     ldpc_ready <= east_force_ready
                   || (!ldpc_hold && ldpc_rng.percent((ldpc_ready_override >= 0) ? ldpc_ready_override : ldpc_ready_percent));
   end
 
-  always @(posedge clk_dec) begin : polar_decoder
+  always @(posedge dec_clock) begin : polar_decoder
     if (polar_valid && polar_ready) polar_receive();
     polar_ready <= east_force_ready
                    || (!polar_hold && polar_rng.percent((polar_ready_override >= 0) ? polar_ready_override : polar_ready_percent));
@@ -514,7 +523,7 @@ module uci_demux_tb;
   bit  dmp_core_release   = 1'b0;
   bit  dec_core_release   = 1'b0;
 
-  always @(posedge clk_dmp) begin : west_rules
+  always @(posedge dmp_clock) begin : west_rules
     if (dmp_valid && dmp_ready) begin
       if (!rst_dmp_n) error("dmp_*: transfer while rst_dmp_n is low");
       if (!rst_core_n && dmp_core_low_edges >= CLOSE_EDGES) begin
@@ -534,7 +543,7 @@ module uci_demux_tb;
   logic [203:0] polar_held;
   bit           resets_high_before = 1'b0;
 
-  always @(posedge clk_dec) begin : east_hold_rule
+  always @(posedge dec_clock) begin : east_hold_rule
     bit resets_high;
     resets_high = rst_dec_n && rst_core_n;
     if (resets_high && resets_high_before) begin
@@ -552,7 +561,7 @@ module uci_demux_tb;
     resets_high_before = resets_high;
   end
 
-  always @(posedge clk_dec) begin : east_rules
+  always @(posedge dec_clock) begin : east_rules
     bit ldpc_moves;
     bit polar_moves;
     ldpc_moves  = ldpc_valid && ldpc_ready;
@@ -679,9 +688,9 @@ module uci_demux_tb;
 
   task automatic wait_edge(int which);
     case (which)
-      RESET_CORE: @(posedge clk_core);
-      RESET_DMP:  @(posedge clk_dmp);
-      default:    @(posedge clk_dec);
+      RESET_CORE: @(posedge core_clock);
+      RESET_DMP:  @(posedge dmp_clock);
+      default:    @(posedge dec_clock);
     endcase
   endtask
 
@@ -755,15 +764,15 @@ module uci_demux_tb;
   endfunction
 
   task automatic wait_accepted(int id, int beats);
-    while (slots[id].accepted < beats) @(posedge clk_dmp);
+    while (slots[id].accepted < beats) @(posedge dmp_clock);
   endtask
 
   task automatic wait_core_cycles(int n);
-    repeat (n) @(posedge clk_core);
+    repeat (n) @(posedge core_clock);
   endtask
 
   task automatic wait_queue_empty();
-    while (west_queue.size() > 0) @(posedge clk_dmp);
+    while (west_queue.size() > 0) @(posedge dmp_clock);
   endtask
 
   function automatic bit all_intact_done();
@@ -776,8 +785,8 @@ module uci_demux_tb;
   // Waits for all intact slots, then for the ports to stay quiet.
   // Waits for all intact slots, then for the ports to stay quiet.
   task automatic drain(real quiet_ns = 2000.0);
-    while (west_queue.size() > 0 || !all_intact_done()) @(posedge clk_dec);
-    while ($realtime - last_traffic < quiet_ns) @(posedge clk_dec);
+    while (west_queue.size() > 0 || !all_intact_done()) @(posedge dec_clock);
+    while ($realtime - last_traffic < quiet_ns) @(posedge dec_clock);
   endtask
 
   // Waits until the two east ports carry different slots, the polar one older.
@@ -786,7 +795,7 @@ module uci_demux_tb;
     start = $realtime;
     while ($realtime - start < limit_ns) begin
       if (port_open[PORT_POLAR] == older && port_open[PORT_LDPC] > older) return;
-      @(posedge clk_dec);
+      @(posedge dec_clock);
     end
     error($sformatf("the east ports never carried slot %0d on polar and a later slot on ldpc", older));
   endtask
@@ -1010,7 +1019,7 @@ module uci_demux_tb;
     classify_at_release(RESET_CORE);
     new_discard();
     east_force_ready = 1'b0;
-    repeat (20) @(posedge clk_core);
+    repeat (20) @(posedge core_clock);
 
     run_test();
     finish_test();

@@ -5,7 +5,7 @@
   // simulated time allowed to each test, a hang ending earlier on silence
   function automatic real default_timeout_us();
     case (test_name)
-      "smoke":        return 60.0;
+      "smoke":        return 100.0;
       "illegal":      return 100.0;
       default:        return 150.0;
     endcase
@@ -30,6 +30,31 @@
     void'(add_legal("small_a", small_slot(random_c_init())));
     void'(add_legal("moderate_uci", moderate_uci(random_c_init())));
     void'(add_legal("small_b", small_slot(random_c_init())));
+    drain();
+    scan_capture();
+  endtask
+
+  // scan_mode = 1 with scan_en = 0: every domain runs on scan_clk alone, while
+  // the functional clocks keep running
+  task automatic scan_capture();
+    east_force_ready = 1'b1;
+    @(negedge scan_clk);
+    classify_at_assert(RESET_CORE);
+    rst_core_n = 1'b0;
+    rst_dmp_n  = 1'b0;
+    rst_dec_n  = 1'b0;
+    #(50ns);
+    scan_mode = 1'b1;
+    note("scan_mode raised under reset");
+    repeat (16) @(negedge scan_clk);
+    classify_at_release(RESET_CORE);
+    rst_core_n = 1'b1;
+    rst_dmp_n  = 1'b1;
+    rst_dec_n  = 1'b1;
+    resets_done++;
+    repeat (8) @(posedge scan_clk);
+    east_force_ready = 1'b0;
+    void'(add_legal("scan_clocked", small_slot(random_c_init())));
     drain();
   endtask
 
@@ -157,6 +182,16 @@
     ldpc_ready_percent  = 70;
     polar_ready_percent = 50;
     drain();
+
+    // A slow LDPC port while single data REs sit between CSI part 1 REs. The
+    // slot goes alone, because a second slot of 51 PRBs behind a slow LDPC
+    // port stops the block.
+    ldpc_ready_percent  = 20;
+    polar_ready_percent = 100;
+    void'(add_legal("slow_ldpc_csi1", make_cfg(8, 51, 14'h0804, random_c_init(), 3, 0, 0, 360, 400, 12000, 0, 0)));
+    #(3us);
+    ldpc_ready_percent = 100;
+    drain();
   endtask
 
   // ==========================================================================
@@ -208,6 +243,20 @@
     void'(add_legal("after_cut", small_slot(random_c_init())));
     drain(500.0);
 
+    // cuts after an odd-sized early code block of C = 5 and C = 7
+    cut = add_slot("cut_c5", make_cfg(8, 19, 14'h0804, random_c_init(), 5, 0, 0, 0, 0, 0, 0, 0), AMPLITUDE_SMALL, 1000);
+    slots[cut].state          = SLOT_LOST;
+    slots[cut].abort_required = 1;
+    wait_accepted(cut, 900);
+    new_discard();
+    cut = add_slot("cut_c7", make_cfg(8, 16, 14'h0804, random_c_init(), 7, 0, 0, 0, 0, 0, 0, 0), AMPLITUDE_SMALL, 900);
+    slots[cut].state          = SLOT_LOST;
+    slots[cut].abort_required = 1;
+    wait_accepted(cut, 800);
+    new_discard();
+    void'(add_legal("after_cut_c7", small_slot(random_c_init())));
+    drain(500.0);
+
     // reset inside the configuration beats: the demapper goes on with beat 1
     id = add_slot("config_core_reset", small_slot(random_c_init()), AMPLITUDE_SMALL, 1);
     wait_accepted(id, 1);
@@ -254,19 +303,22 @@
     pulse_reset(which, phase, 0, length, abandon);
     drain(500.0);
 
-    // while polar carries an older slot than ldpc
-    heavy = add_legal("heavy_uci", moderate_uci(random_c_init()));
-    void'(add_legal("data_only", moderate_data(random_c_init())));
-    void'(add_legal("after_split", small_slot(random_c_init())));
-    while (!slots[heavy].seen[PORT_POLAR]) @(posedge clk_dec);
-    polar_hold = 1;
-    wait_ports_split(heavy, 20000);
-    abandon = rng.percent(50);
-    phase   = rng.below(3);
-    length  = rng.range(10, 60);
-    pulse_reset(which, phase, 0, length, abandon);
-    polar_hold = 0;
-    drain(500.0);
+    // While polar carries an older slot than ldpc. Rounds of three slots move
+    // the held slot through both slot entries of the block and both uses of each.
+    for (int round = 0; round < ((which == RESET_DEC) ? 4 : 1); round++) begin
+      heavy = add_legal($sformatf("heavy_uci_%0d", round), moderate_uci(random_c_init()));
+      void'(add_legal($sformatf("data_only_%0d", round), moderate_data(random_c_init())));
+      void'(add_legal($sformatf("after_split_%0d", round), small_slot(random_c_init())));
+      while (!slots[heavy].seen[PORT_POLAR]) @(posedge dec_clock);
+      polar_hold = 1;
+      wait_ports_split(heavy, 20000);
+      abandon = rng.percent(50);
+      phase   = rng.below(3);
+      length  = rng.range(10, 60);
+      pulse_reset(which, phase, 0, length, abandon);
+      polar_hold = 0;
+      drain(500.0);
+    end
 
     // just before an edge of the port's own clock, with both decoders stalling
     ldpc_ready_percent  = 60;
