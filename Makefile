@@ -9,6 +9,8 @@ RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 endif
 PARAMETERS ?=
 SIGNOFF    := signoff/$(TOP).toml
+# A whole sign-off run takes about 36 GB at eight jobs
+SIGNOFF_JOBS ?= 8
 
 LIBRARY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS   = $(foreach vt,LVT RVT SLVT,$(filter-out %250407.lib.gz,\
@@ -21,14 +23,45 @@ SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN     := $(BUILD)/floorplan/$(TOP)
 PLACED        := $(BUILD)/place/$(TOP)
 CLOCKED       := $(BUILD)/cts/$(TOP)
+SHIFTED       := $(BUILD)/shift/$(TOP)
 ROUTED        := $(BUILD)/route/$(TOP)
 FINAL         := $(BUILD)/final/$(TOP)
-FLOW_SCRIPTS  := $(wildcard flow/*.tcl)
+STAMPS        := $(BUILD)/stamps
 
-.PHONY: all synth floorplan place cts route final eco counts equiv early check-floorplan \
-        test-check-floorplan picture ci signoff clean
+# Checks of the project's own, added by scripts/checks.mk when present
+CHECK_TARGETS :=
+-include scripts/checks.mk
+
+.PHONY: all synth floorplan place cts shift route final eco counts equiv equiv-rtl equiv-layout test-equiv early check-floorplan \
+        test-check-floorplan picture report ci signoff signoff-timing clean FORCE
 
 all: final
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stage reruns when the content of its inputs changes, never for a date
+# alone, so a fresh clone and a touched file behave the same. Each stage
+# depends on a stamp holding the hash of its inputs and of the stamp of the
+# stage before; the stamp file is rewritten only when that hash changes.
+# $(1) stage, $(2) input files, $(3) settings given on the command line
+define stamp_rule
+$(STAMPS)/$(1).sha256: FORCE $(filter $(STAMPS)/%,$(2))
+	@mkdir -p $$(@D)
+	@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+COMMON_INPUTS := flow/setup.tcl flow/settings.tcl constraints/$(TOP).func.sdc tools/tools.mk
+
+$(eval $(call stamp_rule,synth,$(RTL_FILES) constraints/$(TOP).func.sdc tools/synth.tcl tools/tools.mk design.json,$(PARAMETERS)))
+$(eval $(call stamp_rule,floorplan,$(STAMPS)/synth.sha256 $(COMMON_INPUTS) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl))
+$(eval $(call stamp_rule,place,$(STAMPS)/floorplan.sha256 $(COMMON_INPUTS) flow/place.tcl flow/scan.tcl))
+$(eval $(call stamp_rule,cts,$(STAMPS)/place.sha256 $(COMMON_INPUTS) flow/clock.tcl flow/offsets.tcl))
+$(eval $(call stamp_rule,shift,$(STAMPS)/cts.sha256 $(COMMON_INPUTS) constraints/$(TOP).scan_shift.sdc flow/shift.tcl))
+$(eval $(call stamp_rule,route,$(STAMPS)/shift.sha256 $(COMMON_INPUTS) flow/route.tcl))
+$(eval $(call stamp_rule,final,$(STAMPS)/route.sha256 scripts/merge_gds.py))
 
 # ============================================================================
 # Synthesis
@@ -36,7 +69,7 @@ all: final
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) constraints/$(TOP).func.sdc tools/synth.tcl design.json
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha256
 	$(call synthesize,$(BUILD)/synth,$(PARAMETERS))
 
 # Trial sizes: one synthesis for each legal fetch width
@@ -55,26 +88,32 @@ count-%:
 floorplan: $(FLOORPLAN).odb
 place: $(PLACED).def
 cts: $(CLOCKED).def
+shift: $(SHIFTED).def
 route: $(ROUTED).def
 final: $(FINAL).gds
 
-$(FLOORPLAN).odb: $(SYNTH_NETLIST) $(FLOW_SCRIPTS) constraints/$(TOP).func.sdc
+# Each stage waits for the one before (order only) and reruns by its stamp
+$(FLOORPLAN).odb: $(STAMPS)/floorplan.sha256 | $(SYNTH_NETLIST)
 	mkdir -p $(dir $@)
-	FLOW_NETLIST=$< FLOW_OUT=$(FLOORPLAN) $(LAYOUT) -log $(dir $@)log.txt flow/floorplan.tcl
+	FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_OUT=$(FLOORPLAN) $(LAYOUT) -log $(dir $@)log.txt flow/floorplan.tcl
 
-$(PLACED).def: $(FLOORPLAN).odb $(FLOW_SCRIPTS)
+$(PLACED).def: $(STAMPS)/place.sha256 | $(FLOORPLAN).odb
 	mkdir -p $(dir $@)
 	FLOW_IN=$(FLOORPLAN) FLOW_OUT=$(PLACED) $(LAYOUT) -log $(dir $@)log.txt flow/place.tcl
 
-$(CLOCKED).def: $(PLACED).def $(FLOW_SCRIPTS)
+$(CLOCKED).def: $(STAMPS)/cts.sha256 | $(PLACED).def
 	mkdir -p $(dir $@)
 	FLOW_IN=$(PLACED) FLOW_OUT=$(CLOCKED) $(LAYOUT) -log $(dir $@)log.txt flow/clock.tcl
 
-$(ROUTED).def: $(CLOCKED).def $(FLOW_SCRIPTS)
+$(SHIFTED).def: $(STAMPS)/shift.sha256 | $(CLOCKED).def
 	mkdir -p $(dir $@)
-	FLOW_IN=$(CLOCKED) FLOW_OUT=$(ROUTED) $(LAYOUT) -log $(dir $@)log.txt flow/route.tcl
+	FLOW_IN=$(CLOCKED) FLOW_OUT=$(SHIFTED) $(LAYOUT) -log $(dir $@)log.txt flow/shift.tcl
 
-$(FINAL).gds: $(ROUTED).def scripts/merge_gds.py
+$(ROUTED).def: $(STAMPS)/route.sha256 | $(SHIFTED).def
+	mkdir -p $(dir $@)
+	FLOW_IN=$(SHIFTED) FLOW_OUT=$(ROUTED) $(LAYOUT) -log $(dir $@)log.txt flow/route.tcl
+
+$(FINAL).gds: $(STAMPS)/final.sha256 | $(ROUTED).def
 	mkdir -p $(dir $@)
 	cp $(ROUTED).def $(FINAL).def
 	python3 scripts/merge_gds.py $(FINAL).def $@
@@ -89,8 +128,23 @@ eco: $(ROUTED).def
 # Checks
 # ============================================================================
 
-equiv: $(PLACED).def
-	$(call prove_equivalent,$(PLACED).v,$(BUILD)/equiv)
+# Equivalence: the RTL against the synthesized netlist, then that netlist
+# against the placed one, register by register
+EQUIV = EQUIV_LIBS="$(EQUIV_LIBS)" tools/equivalence_check.sh
+
+equiv: equiv-rtl equiv-layout
+
+equiv-rtl: $(SYNTH_NETLIST)
+	$(EQUIV) rtl $(BUILD)/equiv/rtl $(TOP) $(SYNTH_NETLIST) $(BUILD)/synth/stages $(RTL_FILES)
+
+equiv-layout: $(PLACED).def
+	$(EQUIV) layout $(BUILD)/equiv/layout $(TOP) $(SYNTH_NETLIST) $(PLACED).v
+
+# One inverted gate in a copy of the placed netlist has to be found
+test-equiv: $(PLACED).def
+	mkdir -p $(BUILD)/equiv
+	python3 tests/cases/equivalence/invert_gate.py $(PLACED).v $(BUILD)/equiv/wrong.v
+	EQUIV_EXPECT=difference $(EQUIV) layout $(BUILD)/equiv/wrong $(TOP) $(SYNTH_NETLIST) $(BUILD)/equiv/wrong.v
 
 early: $(PLACED).def
 	signoff run $(SIGNOFF) --early $(PLACED).def
@@ -101,20 +155,37 @@ check-floorplan: $(PLACED).def
 test-check-floorplan:
 	python3 scripts/check_floorplan.py --self-test
 
-picture: $(PLACED).def
+# Cells and macros of the routed block, scaled down for the README
+picture: $(ROUTED).def
 	mkdir -p doc
-	QT_QPA_PLATFORM=offscreen DEF=$(PLACED).def IMAGE=doc/layout_placed.png \
+	QT_QPA_PLATFORM=offscreen DEF=$(ROUTED).def IMAGE=$(BUILD)/layout_full.png \
 	  openroad -exit -no_init -no_splash scripts/picture.tcl > $(BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/picture.log; exit 1; }
+	convert $(BUILD)/layout_full.png -resize 60% -colors 64 doc/layout.png
 
-ci: test-check-floorplan
-	signoff run $(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/ci-function
+# Extracted timing of the routed layout at each corner
+report: $(ROUTED).def
+	for corner in SS FF; do \
+	  FLOW_CORNER=$$corner FLOW_IN=$(ROUTED) $(LAYOUT) -log $(BUILD)/route/report_$$corner.txt \
+	    flow/report.tcl > /dev/null || exit 1; \
+	done
+	grep -h -A2 "^corner" $(BUILD)/route/report_SS.txt $(BUILD)/route/report_FF.txt
+
+ci: test-check-floorplan own-checks-self-test
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci-function
 	$(MAKE) place
-	$(MAKE) -j3 --output-sync check-floorplan equiv early
+	$(MAKE) -j4 --output-sync check-floorplan equiv test-equiv early
 
+# Every level from the checkout to GDS, then the sign-off command and the
+# project's own checks; a missing check fails.
 signoff: final
-	signoff run $(SIGNOFF)
+	signoff run $(SIGNOFF) --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS)
+	@test -n "$(strip $(CHECK_TARGETS))" || { echo "signoff: scripts/checks.mk defines no checks"; exit 1; }
+	$(MAKE) $(CHECK_TARGETS)
+
+signoff-timing: final
+	signoff run $(SIGNOFF) --only slack,electrical --out $(BUILD)/signoff/timing -j $(SIGNOFF_JOBS)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/counts $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts \
-	       $(BUILD)/route $(BUILD)/final $(BUILD)/equiv
+	rm -rf $(BUILD)/synth $(BUILD)/counts $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/shift \
+	       $(BUILD)/route $(BUILD)/final $(BUILD)/equiv $(STAMPS)

@@ -19,6 +19,8 @@ set_clock_uncertainty -hold  10 [get_clocks SCAN_CLK]
 set_case_analysis 1 [get_ports scan_mode]
 # Shift: every scan flop loads from its chain.
 set_case_analysis 1 [get_ports scan_en]
+# Shift: the tester holds every reset released.
+set_case_analysis 1 [get_ports {rst_core_n rst_dmp_n rst_dec_n}]
 
 # ============================================================================
 # Variation

@@ -46,8 +46,7 @@ set top_layer    [lindex [split $signal_layers -] 1]
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc [file dirname $::env(FLOW_OUT)]/eco_drc.rpt
 
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
-                  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement $filler_cells
 global_connect
 check_placement -verbose
 check_supplies

@@ -178,10 +178,12 @@ set band_y0       [expr {$core_y0 + $bank_height}]
 set band_y1       [expr {$core_y1 - $bank_height}]
 set buffer_x      [expr {floor(($core_x1 - $east_port_strip - $buffer_width) / $site_width) * $site_width}]
 set buffer_pin    [lowest_pin_centre $buffer_lib]
-set buffer_y      [on_m4_tracks [expr {($band_y0 + $band_y1) / 2.0 - $buffer_height}] $buffer_pin 0 $buffer_height]
+set buffer_y      [on_m4_tracks [expr {($band_y0 + $band_y1 - $accumulation_gap) / 2.0 - $buffer_height}] $buffer_pin 0 $buffer_height]
+# A gap between the two buffers keeps the clock pin at the top of the
+# lower one clear of the lowest pins of the upper one.
 foreach buffer $accumulators {
     place_macro -macro_name $buffer -location [list $buffer_x $buffer_y] -orientation R0 -exact
-    set buffer_y [expr {$buffer_y + $buffer_height}]
+    set buffer_y [on_m4_tracks [expr {$buffer_y + $buffer_height + $accumulation_gap}] $buffer_pin 0 $buffer_height ceil]
 }
 
 foreach inst [$block getInsts] {
@@ -222,12 +224,13 @@ set_io_pin_constraint -pin_names [port_names dmp_*] -region left:$band_region
 set_io_pin_constraint -pin_names [concat [port_names ldpc_*] [port_names polar_*]] -region right:$band_region
 
 # South: each clock with its reset below its own domain, at a channel of the
-# south tier (CLK_DMP west, CLK_DEC east), and CLK_CORE at the centre, where
-# its trunk rises between the tiers.
+# south tier (CLK_DMP west, CLK_DEC east). CLK_CORE takes the channel west
+# of the centre, where the scan clock also enters: the centre itself lies
+# behind two abutting banks, which leave no row for the clock mux.
 proc channel_middle {channel} { expr {([lindex $channel 0] + [lindex $channel 2]) / 2.0} }
 set south_channels [lrange $channels 0 3]
 set clock_x(clk_dmp)  [channel_middle [lindex $south_channels 0]]
-set clock_x(clk_core) [expr {$tier_x0 + $tier_width / 2.0}]
+set clock_x(clk_core) [channel_middle [lindex $south_channels 1]]
 set clock_x(clk_dec)  [channel_middle [lindex $south_channels 3]]
 set reset_of(clk_dmp)  rst_dmp_n
 set reset_of(clk_core) rst_core_n

@@ -35,9 +35,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # M6 and M8 both run east-west, so the mesh is reached by stacks from M5 to
 # M8 and from M6 to M9 through M7, which carries no supply. The default cut
-# arrays break the via spacing rules above M6.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_mesh
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $cut_pitch_mesh
+# arrays break the via spacing rules above M6, and a full array leaves pads
+# on M6 and M7 wider across their direction than the deck allows (640 nm),
+# so the arrays are cut down to a few rows or one column of wide cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_mesh -max_rows $stack_rows
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $cut_pitch_wide -max_columns 1
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_mesh
 
 # ============================================================================

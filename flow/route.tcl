@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage $::env(FLOW_IN).odb
+load_stage $::env(FLOW_IN).odb $repair_corners
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
@@ -12,17 +12,24 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
+set reports [file dirname $::env(FLOW_OUT)]
+
 # ============================================================================
 # Global routing and repair
 # ============================================================================
 
-global_route -congestion_report_file [file dirname $::env(FLOW_OUT)]/congestion.rpt
+# Stops on overflow, which a detailed route would not clear
+global_route -congestion_report_file $reports/congestion.rpt
+
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
+
+repair_antennas
+global_connect
 
 # ============================================================================
 # Detailed routing and fill
@@ -31,10 +38,10 @@ global_route -end_incremental
 set bottom_layer [lindex [split $signal_layers -] 0]
 set top_layer    [lindex [split $signal_layers -] 1]
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc [file dirname $::env(FLOW_OUT)]/route_drc.rpt -verbose 1
+    -output_drc $reports/route_drc.rpt -verbose 1
+check_antennas
 
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
-                  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement $filler_cells
 global_connect
 check_placement -verbose
 check_supplies
@@ -49,5 +56,6 @@ report_worst_slack -min
 report_tns
 report_clock_groups {CLK_CORE CLK_DMP CLK_DEC}
 
+# Written before any extraction, which drops the router's patches
 write_stage $::env(FLOW_OUT)
 write_verilog $::env(FLOW_OUT).v

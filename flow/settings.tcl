@@ -34,6 +34,7 @@ set bank_pairs_per_tier   4
 
 # Rows between the accumulation buffers and the east edge, for port registers
 set east_port_strip       20.0
+set accumulation_gap      2.0
 
 # Keep-outs around macros, and the rows that taps need beside them
 set macro_halo_x          1.08
@@ -69,6 +70,8 @@ set mesh_spacing          1.0
 set mesh_pitch            21.6
 set macro_strap_pitch     5.4
 set cut_pitch_mesh        0.114
+set cut_pitch_wide        {0.34 0.08}
+set stack_rows            4
 set m8_resistance         8.4e-3
 set m9_resistance         8.9e-3
 
@@ -93,15 +96,41 @@ set scan_keep_out         {\.stage\\?\[[0-9]+\\?\]\$}
 # Clock tree
 # ============================================================================
 
-set clock_buffer          BUFx12_ASAP7_75t_SL
+set clock_buffer          {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer     BUFx24_ASAP7_75t_SL
 set clock_wire_layer      M5
 set clock_max_skew        60
+set clock_max_slew        55
+set clock_mux_master      AO22x2_ASAP7_75t_SL
+set clock_gate_master     ICGx5_ASAP7_75t_SL
+set macro_clock_pin       clk
+
+# SRAM clock pins: a buffer each, fed from the tap of the CLK_CORE tree that
+# meets the planned offset, within reach; rounds of estimates correct the
+# first guess of wire and buffer delay
+set macro_clock_port      clk_core
+set clock_tap_buffer      BUFx16f_ASAP7_75t_SL
+set clock_tap_radius      60
+set clock_tap_delay       20
+set clock_tap_tries       16
+set clock_wire_delay      0.5
+set clock_delay_buffer    BUFx2_ASAP7_75t_SL
+set clock_tap_step        14
+set clock_tap_delay_cells 5
 
 # ============================================================================
 # Repair and routing
 # ============================================================================
 
+set repair_corners        {SS FF}
+set port_buffer           BUFx4_ASAP7_75t_R
+set unbuffered_ports      {clk_core clk_dmp clk_dec scan_clk scan_mode scan_en}
+set static_ports          {scan_mode scan_en}
 set setup_margin          0.0
 set hold_margin           5.0
 set routing_adjustment    0.3
+
+# Fill every row; each threshold flavour has its own implant, so fill
+# cells come in all three. Decap cells leave gate cuts at their edges that
+# the deck rejects (GCUT.AUX.1).
+set filler_cells          {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -4,6 +4,11 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# A trial may override settings from a file of its own
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+}
+
 set flow_corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
 set flow_mode   [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
 
@@ -11,21 +16,29 @@ set flow_mode   [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "fun
 # Libraries
 # ============================================================================
 
-proc read_libraries {corner} {
+# One corner, or several as named scenes for repair at slow and fast corners
+proc read_libraries {corners} {
     global library_dir threshold_flavours bank_master accumulation_master
     set vt_names {L LVT SL SLVT R RVT}
-    foreach flavour $threshold_flavours {
-        set vt [dict get $vt_names $flavour]
-        foreach group {AO INVBUF OA SEQ SIMPLE} {
-            foreach file [glob $library_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*] {
-                if {[string match *250407* $file]} continue
-                read_liberty $file
+    set scene {}
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        if {[llength $corners] > 1} { set scene [list -corner $corner] }
+        foreach flavour $threshold_flavours {
+            set vt [dict get $vt_names $flavour]
+            foreach group {AO INVBUF OA SEQ SIMPLE} {
+                foreach file [glob $library_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*] {
+                    if {[string match *250407* $file]} continue
+                    read_liberty {*}$scene $file
+                }
             }
         }
+        # Macro views last, since the first library sets the time unit
+        read_liberty {*}$scene $library_dir/$bank_master.lib
+        read_liberty {*}$scene $library_dir/$accumulation_master.lib
     }
-    # Macro views last, since the first library sets the time unit
-    read_liberty $library_dir/$bank_master.lib
-    read_liberty $library_dir/$accumulation_master.lib
 }
 
 proc read_views {} {
@@ -60,9 +73,10 @@ proc load_netlist {netlist} {
     set_parasitics
 }
 
-proc load_stage {database} {
+proc load_stage {database {corners ""}} {
     global flow_corner
-    read_libraries $flow_corner
+    if {$corners eq ""} { set corners $flow_corner }
+    read_libraries $corners
     read_db $database
     set_parasitics
 }

@@ -43,3 +43,61 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_input_fifo.read_gray", "u_input_fifo.write_gray",
+          "u_input_fifo.u_read_clear.state", "u_input_fifo.u_write_clear.state",
+          "u_ldpc_fifo.read_gray", "u_ldpc_fifo.write_gray",
+          "u_ldpc_fifo.u_read_clear.state", "u_ldpc_fifo.u_write_clear.state",
+          "u_polar_fifo.read_gray", "u_polar_fifo.write_gray",
+          "u_polar_fifo.u_read_clear.state", "u_polar_fifo.u_write_clear.state"]
+reason = "Gray-coded FIFO pointers, and the Gray-coded state of each side's pointer clear"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_dmp_n"]
+to     = ["u_reset.u_dmp_core_sync.stage", "u_reset.u_dmp_hold.stage", "u_reset.u_dmp_sync.stage"]
+reason = "demapper reset pin, released through its synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_dec_n"]
+to     = ["u_reset.u_dec_core_sync.stage", "u_reset.u_dec_hold.stage", "u_reset.u_dec_sync.stage"]
+reason = "decoder reset pin, released through its synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_reset.u_core_dec_sync.stage", "u_reset.u_core_dmp_sync.stage",
+          "u_reset.u_core_hold.stage", "u_reset.u_core_sync.stage"]
+reason = "core reset pin, released through its synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset.u_core_hold.stage[2]", "u_reset.u_dec_hold.stage[2]", "u_reset.u_dmp_hold.stage[2]"]
+reason = "each domain's held reset, copied into the other domains through their synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_input_fifo.storage", "u_ldpc_fifo.storage", "u_polar_fifo.storage"]
+to     = ["u_input_fifo.g_data_bits.read_data_q", "u_ldpc_fifo.g_data_bits.read_data_q",
+          "u_polar_fifo.g_data_bits.read_data_q"]
+reason = "FIFO words are read only at entries that the synchronized write pointer shows written"
+
+# The reset copies of a FIFO side assert asynchronously through the clear of
+# their synchronizers. The side registers them once (close_request, own_held,
+# the port's ready flop) before any pointer or state bit reads them, so the
+# port closes on a clock edge.
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_dmp_n", "rst_dec_n"]
+to     = ["u_input_fifo.g_write_port.pin_ready_q",
+          "u_input_fifo.u_write_clear.close_request", "u_input_fifo.u_write_clear.own_held",
+          "u_ldpc_fifo.u_read_clear.close_request", "u_ldpc_fifo.u_read_clear.own_held",
+          "u_polar_fifo.u_read_clear.close_request", "u_polar_fifo.u_read_clear.own_held"]
+reason = "reset copies registered once in the port's own domain before use; asserted asynchronously by design"
