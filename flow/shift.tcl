@@ -16,15 +16,22 @@ set block [ord::get_db_block]
 # Port buffers and static nets
 # ============================================================================
 
-# Every input that switches meets a buffer before any logic
+# Every port that switches meets a buffer or a flop, never other logic
 foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $unbuffered_ports} continue
+    if {[$bterm getName] in $unbuffered_ports} continue
     set net [$bterm getNet]
+    set logic 0
     foreach iterm [$net getITerms] {
+        if {[$bterm getIoType] eq "INPUT" && ![$iterm isInputSignal]} continue
+        if {[$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]} continue
         set master [[$iterm getInst] getMaster]
-        if {[$master isSequential] || [string match BUF* [$master getName]]} continue
+        if {![$master isSequential] && ![string match BUF* [$master getName]]} { set logic 1 }
+    }
+    if {!$logic} continue
+    if {[$bterm getIoType] eq "INPUT"} {
         insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]]
-        break
+    } else {
+        insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [$bterm getName]]
     }
 }
 
