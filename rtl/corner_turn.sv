@@ -257,8 +257,10 @@ module corner_turn
           abort_pending[e] <= 1'b0;
         end
       end
-      // dropped tiles are always the next ones due, so skipping them keeps
-      // the emission order aligned with the walker's fill order
+      // Dropped tiles are always the next ones due, so skipping them keeps
+      // the emission order aligned with the walker's fill order. When every
+      // buffer is dropped the skip wraps to the same buffer, so the plane is
+      // restarted whenever the buffer due is dropped.
       begin
         logic [1:0] skip;
         logic       chain;
@@ -271,7 +273,7 @@ module corner_turn
             chain = 1'b0;
           end
         end
-        if (skip != emit_buffer) begin
+        if (full[emit_buffer] && flush_entry[tile_info[emit_buffer].entry]) begin
           plane <= 3'd0;
           emit_buffer <= skip;
         end

@@ -258,6 +258,8 @@ module field_data_walker
 
   // Rows written so far in the pair's symbol, registered, so the read
   // decision compares two short registers; a stale count only delays a read.
+  // A gap of exactly 4,096 is a full ring behind the symbol, not a symbol
+  // still ahead of the writer.
   assign row_gap = write_row - pair_symbol_row;
 
   always_ff @(posedge clk) begin
@@ -265,7 +267,7 @@ module field_data_walker
       rows_available <= 10'd0;
       available_base <= 13'd0;
     end else begin
-      rows_available <= row_gap[12] ? 10'd0 : ((row_gap > 13'd1023) ? 10'd1023 : row_gap[9:0]);
+      rows_available <= (row_gap > 13'd4096) ? 10'd0 : ((row_gap > 13'd1023) ? 10'd1023 : row_gap[9:0]);
       available_base <= pair_symbol_row;
     end
   end
@@ -403,8 +405,10 @@ module field_data_walker
           symbol <= 4'd0;
           symbol_row <= entry_base[entry];
           drain_count <= 3'd0;
+          // dropped still holds the previous entry here, so the new entry's
+          // flag is read directly
           if (entry_ready[entry]) begin
-            state <= dropped ? CUT : SYMBOL;
+            state <= entry_drop[entry] ? CUT : SYMBOL;
           end
         end
         SYMBOL: begin

@@ -446,9 +446,11 @@ module uci_demux
       dec_reset_seen <= !core_dec_reset_n;
       begin_delayed <= slot_begin;
 
-      // decoder-side reset: drop every slot started on either port
+      // Decoder-side reset: drop every slot started on either port. A slot
+      // already released can still hold LDPC tiles in the corner turn, so
+      // its entry is dropped too while those tiles are there.
       if (!core_dec_reset_n && !dec_reset_seen) begin
-        entry_discard <= entry_discard | (started_any & entry_valid);
+        entry_discard <= entry_discard | (started_any & entry_valid) | (ldpc_started & ~entry_valid);
         polar_drop <= polar_drop | (started_any & entry_valid);
         ldpc_abort_due <= 1'b1;
         polar_abort_due <= 1'b1;
