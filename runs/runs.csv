@@ -10,3 +10,5 @@ tree_tap_reach,clock_tree.rst,route,8.6,0,5.6,0,1,18037.4,far taps; banks within
 tree_tap_early,clock_tree.rst,route,-2.2,-2.8,4.1,0,1,18073.8,taps aimed early; far taps off at FF
 flow_1,clock_tree.rst,route,14.9,0,4.5,0,0,18242.5,new floorplan; banks planned -10 ps; insertion 322.6 ps; hold cells 2.2%
 flow_2,route_signoff.rst,route,4.5,,-7.0,0,0,,current RTL; shift stage; sign-off slack: func setup +4.5 ps; shift hold -2.3 ps SS and -7.0 ps FF
+signoff_whole_1,route_signoff.rst,signoff,21.4,,-203.1,0,2140,18242.5,whole sign-off of the flow_1 layout: FAIL with 19 checks passed; shift hold -203 ps SS; 2140 DRC markers in grid via stacks
+ci_place,place_trial.rst,place,-71.6,-7061,,,,,CI placement of commit 11f521a; ideal clocks; before the clock tree and repair
