@@ -222,8 +222,15 @@ module field_data_walker
   logic [9:0]  rows_available;
   logic [12:0] available_base;
 
+  // Whether the block ends at block_index, kept in a register beside the
+  // index, so that the read decision does not wait for a 13-bit compare.
+  logic        first_block_close_q;
+  logic [3:0]  commit_block;
+  logic [12:0] commit_index;
+  logic [12:0] commit_res;
+
   assign first_column      = block_index[3:0];
-  assign first_block_close = (block_index == block_res - 13'd1);
+  assign first_block_close = first_block_close_q;
   assign first_close       = (first_column == 4'd15) || first_block_close;
 
   always_comb begin
@@ -250,6 +257,20 @@ module field_data_walker
   assign second_column      = second_index[3:0];
   assign second_block_close = (second_index == second_res - 13'd1);
   assign second_close       = (second_column == 4'd15) || second_block_close;
+
+  // Block, index and block size after a committed read
+  always_comb begin
+    commit_block = second_block;
+    commit_index = second_index;
+    commit_res = second_res;
+    if (use_data[1]) begin
+      commit_block = second_block_close ? (second_block + 4'd1) : second_block;
+      commit_index = second_block_close ? 13'd0 : (second_index + 13'd1);
+      commit_res = second_block_close ? (params.block_res + 13'((5'(second_block) + 5'd1)
+                                         >= (5'(params.blocks) - 5'(params.block_extra))))
+                                      : second_res;
+    end
+  end
 
   // a release this cycle frees the buffer for a read planned this cycle
   assign buffer_busy  = buffer_closed & ~buffer_release;
@@ -291,6 +312,7 @@ module field_data_walker
       block <= 4'd0;
       block_index <= 13'd0;
       block_res <= 13'd0;
+      first_block_close_q <= 1'b0;
       slot_first <= 1'b0;
       fill_buffer <= 2'd0;
       buffer_closed <= 3'b000;
@@ -299,19 +321,16 @@ module field_data_walker
         block <= 4'd0;
         block_index <= 13'd0;
         block_res <= entry_params[entry].block_res;
+        first_block_close_q <= (entry_params[entry].block_res == 13'd1);
         slot_first <= 1'b1;
       end else if (pair_commit) begin
+        block <= commit_block;
+        block_index <= commit_index;
+        block_res <= commit_res;
+        first_block_close_q <= (commit_index == commit_res - 13'd1);
         if (use_data[1]) begin
-          block <= second_block_close ? (second_block + 4'd1) : second_block;
-          block_index <= second_block_close ? 13'd0 : (second_index + 13'd1);
-          block_res <= second_block_close ? (params.block_res + 13'((5'(second_block) + 5'd1)
-                                              >= (5'(params.blocks) - 5'(params.block_extra))))
-                                          : second_res;
           slot_first <= second_first && !second_close;
         end else begin
-          block <= second_block;
-          block_index <= second_index;
-          block_res <= second_res;
           slot_first <= second_first;
         end
       end
@@ -333,6 +352,14 @@ module field_data_walker
           fill_buffer <= first_close ? next_buffer(fill_buffer) : fill_buffer;
         end
       end
+    end
+  end
+
+  // The register stands for the compare it replaces
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (first_block_close_q == (block_index == block_res - 13'd1))
+        else $error("field_data_walker: block end flag differs from its index");
     end
   end
 
