@@ -67,7 +67,7 @@ read_sdc -read_dir /opt/signoff constraints/uci_demux.func.sdc
 # ============================================================================
 
 file mkdir $out_dir
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 report_results
 report_cell_usage > $out_dir/cell_usage.txt
 report_checks -path_count 20 > $out_dir/paths.txt
