@@ -355,9 +355,10 @@ module field_data_walker
     end
   end
 
-  // The register stands for the compare it replaces
+  // The register stands for the compare it replaces; in IDLE both follow a
+  // slot entry that may not be written yet
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && (state != IDLE)) begin
       assert (first_block_close_q == (block_index == block_res - 13'd1))
         else $error("field_data_walker: block end flag differs from its index");
     end
