@@ -20,6 +20,7 @@ set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
     if {[$bterm getName] in $unbuffered_ports} continue
     set net [$bterm getNet]
+    if {[$net getSigType] ne "SIGNAL"} continue
     set logic 0
     foreach iterm [$net getITerms] {
         if {[$bterm getIoType] eq "INPUT" && ![$iterm isInputSignal]} continue
