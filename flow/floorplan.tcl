@@ -41,11 +41,15 @@ set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_width  [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width * $core_aspect / $row_height) * $row_height}]
 
+puts [format "outline: cells %.1f um2, macros %.1f um2, 48%% gives a core of %.3f x %.3f um" \
+          $cell_area $macro_area $core_width $core_height]
+# The outline is frozen with the RTL; a test may still give its own
+lassign $core_size core_width core_height
 if {[info exists ::env(FLOW_CORE_SIZE)]} {
     lassign $::env(FLOW_CORE_SIZE) core_width core_height
 }
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-          $cell_area $macro_area $core_width $core_height]
+puts [format "outline: core %.3f x %.3f um, utilization %.1f%%" $core_width $core_height \
+          [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set core_x0 $core_margin
 set core_y0 $core_margin

@@ -16,7 +16,8 @@ set site_name             asap7sc7p5t
 set tap_master            TAPCELL_ASAP7_75t_L
 
 # Fractional drives as the platform bars them; no scan twin for DFFHQx4 and
-# the falling-edge flops; scan flops and clock gates only by the flow and RTL
+# the falling-edge flops; scan flops, clock gates and lockup latches only by
+# the flow and RTL
 set dont_use_cells        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* ICG* DHL* DLL*}
 
 # ============================================================================
@@ -27,6 +28,13 @@ set dont_use_cells        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* ICG* D
 set core_utilization      0.48
 set core_aspect           1.5
 set core_margin           2.16
+
+# Frozen outline, in um: 48% of the cells and macros of the netlist at RTL
+# freeze (cells 15,096.7 um2, macros 25,583.9 um2), snapped to sites and rows.
+# Die (0, 0) to (242.028, 360.990), 87,369.7 um2; core (2.160, 2.160) to
+# (239.868, 358.830). The floorplan reports the size that 48% of the current
+# netlist would give beside it.
+set core_size             {237.708 356.670}
 
 # Bank tiers: four facing pairs, pins across a channel, backs abutting
 set bank_channel          15.0
@@ -91,6 +99,7 @@ set scan_chain_count      32
 set scan_chain_limit      1000
 set scan_flop_map         {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_keep_out         {\.stage\\?\[[0-9]+\\?\]\$}
+set scan_lockup_latch     DLLx1_ASAP7_75t_R
 
 # ============================================================================
 # Clock tree
