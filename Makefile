@@ -9,8 +9,8 @@ RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 endif
 PARAMETERS ?=
 SIGNOFF    := signoff/$(TOP).toml
-# A whole sign-off run takes about 36 GB at eight jobs
-SIGNOFF_JOBS ?= 8
+# A whole sign-off run takes about 36 GB at four jobs; eight ran out of memory
+SIGNOFF_JOBS ?= 4
 
 LIBRARY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS   = $(foreach vt,LVT RVT SLVT,$(filter-out %250407.lib.gz,\
@@ -172,7 +172,7 @@ report: $(ROUTED).def
 	grep -h -A2 "^corner" $(BUILD)/route/report_SS.txt $(BUILD)/route/report_FF.txt
 
 ci: test-check-floorplan own-checks-self-test
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci-function
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci-function
 	$(MAKE) place
 	$(MAKE) -j4 --output-sync check-floorplan equiv test-equiv early
 
