@@ -57,7 +57,7 @@ COMMON_INPUTS := flow/setup.tcl flow/settings.tcl constraints/$(TOP).func.sdc to
 
 $(eval $(call stamp_rule,synth,$(RTL_FILES) constraints/$(TOP).func.sdc tools/synth.tcl tools/tools.mk design.json,$(PARAMETERS)))
 $(eval $(call stamp_rule,floorplan,$(STAMPS)/synth.sha256 $(COMMON_INPUTS) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl))
-$(eval $(call stamp_rule,place,$(STAMPS)/floorplan.sha256 $(COMMON_INPUTS) flow/place.tcl flow/scan.tcl))
+$(eval $(call stamp_rule,place,$(STAMPS)/floorplan.sha256 $(COMMON_INPUTS) flow/place.tcl flow/scan.tcl flow/offsets.tcl))
 $(eval $(call stamp_rule,cts,$(STAMPS)/place.sha256 $(COMMON_INPUTS) flow/clock.tcl flow/offsets.tcl))
 $(eval $(call stamp_rule,shift,$(STAMPS)/cts.sha256 $(COMMON_INPUTS) constraints/$(TOP).scan_shift.sdc flow/shift.tcl))
 $(eval $(call stamp_rule,route,$(STAMPS)/shift.sha256 $(COMMON_INPUTS) flow/route.tcl))

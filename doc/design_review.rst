@@ -136,8 +136,10 @@ and status.
        lockup latch at each entry and exit.
      - Scan shift hold at FF after the clock tree with the count of hold
        cells on scan nets. Scan shift simulation through every chain.
-     - Open. Chains are stitched per domain and shift correctly, but no
-       lockup latch is built and scan hold at FF is unchecked (section 2).
+     - Open. The fetch registers form one segment between two lockup
+       latches and every chain shifts in the scan shift simulation. Scan
+       shift hold at FF on the routed layout is judged by the sign-off run
+       (section 2).
    * - DR-10
      - The tail after the last input beat was given as 470 cycles without the
        configuration beats. It is 469 - 1.125 C.
@@ -228,13 +230,20 @@ and status.
 2  Open points
 ----------------------------------------------------------------------------
 
-DR-9 stays open. The chains are stitched by location within each clock
-domain, and the scan shift simulation passes through all 32 of them. The
-offset groups were not stitched as segments of their own, and the lockup
-latches at their entry and exit were not built, because the planned offsets
-came out at only -10 ps on the banks and 0 on the fetch registers. Scan shift
+DR-9 stays open. The flops of each offset group in the offset table are
+taken out of the location order of their clock domain and stitched as a
+segment of their own inside one chain, next to the balanced flops nearest
+its ends. A lockup latch (DLLx1, transparent while its clock is low) is
+placed at the entry and the exit of every segment, clocked and placed with
+the flop that launches into it. The fetch registers are the only group of
+flops, so no order of segments by arrival arises. The placement of the
+current RTL has one segment of 512 flops in a CLK_CORE chain of 838 flops
+and 2 latches, and the longest chain holds 841 flops. The layout check
+follows every chain through the latches, and the scan shift simulation
+passes through all 32 chains of the placed netlist. Scan shift
 hold at FF after the clock tree, with the count of hold cells on scan nets,
-has not been checked, so no run covers the row.
+is judged by the sign-off run on the routed layout. That run has not yet
+been made with the latches, so no run covers the row.
 
 Three rows pass with a part of their cover still missing. DR-3 has no
 assertion on the count of contributions per position, DR-15 has no case with

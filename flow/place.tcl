@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] offsets.tcl]
 
 load_stage $::env(FLOW_IN).odb
 read_constraints func

@@ -25,6 +25,9 @@ CASES = ROOT / "tests/cases"
 PINS_WEST = {"N", "FS"}
 PINS_EAST = {"FN", "S"}
 
+# Lockup latches of the scan chains
+LOCKUP = re.compile(r"^DLL")
+
 # ============================================================================
 # Inputs
 # ============================================================================
@@ -38,6 +41,38 @@ def settings():
         if match:
             found[match[1]] = match[2].strip("{}")
     return found
+
+
+def offset_groups():
+    """Groups of flow/offsets.tcl as (name, offset, pattern on the clock pin)."""
+    groups = []
+    for line in (ROOT / "flow/offsets.tcl").read_text().splitlines():
+        match = re.match(r"\s*\{(\w+)\s+\{([^}]*)\}\s+(-?[\d.]+)\}", line)
+        if match:
+            groups.append((match[1], float(match[3]), re.compile(tcl_glob(match[2]))))
+    return sorted(groups, key=lambda group: group[1])
+
+
+def tcl_glob(pattern):
+    """A Tcl glob as a regular expression."""
+    parts, index = [], 0
+    while index < len(pattern):
+        character = pattern[index]
+        if character == "\\" and index + 1 < len(pattern):
+            index += 1
+            parts.append(re.escape(pattern[index]))
+        elif character == "*":
+            parts.append(".*")
+        elif character == "?":
+            parts.append(".")
+        elif character == "[":
+            end = pattern.index("]", index)
+            parts.append("[" + pattern[index + 1:end] + "]")
+            index = end
+        else:
+            parts.append(re.escape(character))
+        index += 1
+    return "".join(parts) + "$"
 
 
 def macro_sizes():
@@ -123,7 +158,7 @@ class Layout:
 class Checker:
     def __init__(self, layout, chains):
         self.layout, self.chains_file = layout, chains
-        self.settings, self.sizes = settings(), macro_sizes()
+        self.settings, self.sizes, self.groups = settings(), macro_sizes(), offset_groups()
         self.faults = collections.defaultdict(list)
         self.figures = {}
 
@@ -253,19 +288,21 @@ class Checker:
     def chains(self):
         limit = int(self.settings["scan_chain_limit"])
         count = int(self.settings["scan_chain_count"])
-        pin_net, loads, outputs = {}, collections.defaultdict(list), {}
+        pin_net, loads, outputs, clocks = {}, collections.defaultdict(list), {}, {}
         for net, connections in self.layout.nets.items():
             for first, second in connections:
                 if first == "PIN":
                     pin_net[second] = net
                 else:
                     loads[net].append((first, second))
-                    if second in ("QN", "Y"):
+                    if second in ("QN", "Q", "Y"):
                         outputs[first] = net
+                    elif second == "CLK":
+                        clocks[first] = net
         masters = {name: master for name, (master, _) in self.layout.components.items()}
 
-        def next_flops(net):
-            """Scan inputs that the net reaches, through repair buffers and inverter pairs."""
+        def next_elements(net):
+            """Scan flops and lockup latches that the net reaches, through repair buffers and inverter pairs."""
             found, waiting, seen = [], [net], set()
             while waiting:
                 net = waiting.pop()
@@ -273,7 +310,7 @@ class Checker:
                     continue
                 seen.add(net)
                 for inst, pin in loads.get(net, []):
-                    if pin == "SI":
+                    if pin == "SI" or (pin == "D" and LOCKUP.match(masters.get(inst, ""))):
                         found.append(inst)
                     elif pin == "A" and re.match(r"(BUF|INV|HB)", masters.get(inst, "")) and inst in outputs:
                         waiting.append(outputs[inst])
@@ -281,47 +318,90 @@ class Checker:
 
         walked = []
         for index in range(count):
-            net, flops, seen = pin_net.get(f"scan_in[{index}]"), [], set()
+            net, elements, seen = pin_net.get(f"scan_in[{index}]"), [], set()
             reached = set()
             while net is not None:
-                following, reached = next_flops(net)
+                following, reached = next_elements(net)
                 if len(following) != 1:
                     if len(following) > 1:
-                        self.fault("chains", f"the chain from scan_in[{index}] forks after {len(flops)} flops")
+                        self.fault("chains", f"the chain from scan_in[{index}] forks after {len(elements)} elements")
                     break
                 inst = following[0]
                 if inst in seen:
                     self.fault("chains", f"scan_in[{index}] loops at {inst}")
                     break
                 seen.add(inst)
-                flops.append(inst)
+                elements.append(inst)
                 net = outputs.get(inst)
             tail = [name for name, other in pin_net.items() if other in reached and name.startswith("scan_out")]
+            flops = [inst for inst in elements if not LOCKUP.match(masters[inst])]
             if not flops:
                 self.fault("chains", f"scan_in[{index}] reaches no scan flop")
                 continue
             if not tail:
-                self.fault("chains", f"the chain from scan_in[{index}] ends at {flops[-1]}, not at a scan output")
-            if len(flops) > limit:
-                self.fault("chains", f"the chain from scan_in[{index}] holds {len(flops)} flops, over {limit}")
-            walked.append((f"scan_in[{index}]", len(flops)))
+                self.fault("chains", f"the chain from scan_in[{index}] ends at {elements[-1]}, not at a scan output")
+            if len(elements) > limit:
+                self.fault("chains", f"the chain from scan_in[{index}] holds {len(elements)} elements, over {limit}")
+            positions, flop_count = [], 0
+            for inst in elements:
+                if LOCKUP.match(masters[inst]):
+                    positions.append(flop_count)
+                else:
+                    flop_count += 1
+            self.segments(f"scan_in[{index}]", elements, masters, clocks)
+            walked.append((f"scan_in[{index}]", len(flops), positions))
         scan_flops = sum(1 for master in masters.values() if master.startswith("SDF"))
-        stitched = sum(length for _, length in walked)
-        self.figures.update(scan_chains=len(walked), scan_flops=scan_flops,
-                            longest_chain=max((length for _, length in walked), default=0))
+        latches = sum(1 for master in masters.values() if LOCKUP.match(master))
+        stitched = sum(length for _, length, _ in walked)
+        linked = sum(len(positions) for _, _, positions in walked)
+        self.figures.update(scan_chains=len(walked), scan_flops=scan_flops, lockup_latches=latches,
+                            longest_chain=max((length + len(positions) for _, length, positions in walked), default=0))
         if stitched != scan_flops:
             self.fault("chains", f"{stitched} of {scan_flops} scan flops are on a chain")
+        if linked != latches:
+            self.fault("chains", f"{linked} of {latches} lockup latches are on a chain")
         if self.chains_file:
             stated = {}
             for line in Path(self.chains_file).read_text().splitlines():
                 words = line.split()
-                if len(words) == 5:
-                    stated[words[0]] = (words[3], int(words[4]))
-            domains = collections.Counter(domain for domain, _ in stated.values())
+                if len(words) < 5 or line.startswith("#"):
+                    continue
+                positions = [int(word) for word in words[6:]] if words[5:6] == ["lockup"] else []
+                stated[words[0]] = (words[3], int(words[4]), positions)
+            domains = collections.Counter(domain for domain, _, _ in stated.values())
             self.figures.update({f"chains_{domain}": number for domain, number in domains.items()})
-            for head, length in walked:
-                if head not in stated or stated[head][1] != length:
+            for head, length, positions in walked:
+                if head not in stated or stated[head][1:] != (length, positions):
                     self.fault("chains", f"the chain from {head} is not the one that the stitching recorded in one clock domain")
+
+    def segments(self, head, elements, masters, clocks):
+        """Flops of each offset group in runs of their own, a lockup latch on either side.
+
+        A latch takes the clock net of the flop before it, as the stitching
+        leaves it. The clock tree may later put the two on different leaves,
+        so the check reads a placed layout.
+        """
+        kinds = []
+        for inst in elements:
+            if LOCKUP.match(masters[inst]):
+                kinds.append(LOCKUP)
+                continue
+            name = inst.replace("\\", "") + "/CLK"
+            kinds.append(next((group for group, _, pattern in self.groups if pattern.match(name)), None))
+        flops = [place for place, kind in enumerate(kinds) if kind is not LOCKUP]
+        for place, kind in enumerate(kinds):
+            if kind is LOCKUP:
+                before = [flop for flop in flops if flop < place]
+                after = [flop for flop in flops if flop > place]
+                if not before or not after or kinds[before[-1]] == kinds[after[0]]:
+                    self.fault("chains", f"the lockup latch {elements[place]} on {head} is at no entry or exit of an offset segment")
+                elif clocks.get(elements[place]) != clocks.get(elements[before[-1]]):
+                    self.fault("chains", f"the lockup latch {elements[place]} on {head} is not clocked with the flop before it")
+            elif kind is not None:
+                if place == 0 or kinds[place - 1] not in (kind, LOCKUP):
+                    self.fault("chains", f"{elements[place]} on {head} enters offset group {kind} without a lockup latch")
+                if place + 1 == len(kinds) or kinds[place + 1] not in (kind, LOCKUP):
+                    self.fault("chains", f"{elements[place]} on {head} leaves offset group {kind} without a lockup latch")
 
     def routing_layers(self):
         allowed = {f"M{index}" for index in range(1, 8)}

@@ -37,7 +37,10 @@ MODEL_FILES = [
     "fakeram7_64x256.sv",
 ]
 FLAVOUR = re.compile(r"(_ASAP7_75t_)(?:L|SL|SRAM)\b")
-CHAIN_LINE = re.compile(r"^scan_in\[(\d+)\]\s+->\s+scan_out\[(\d+)\]\s+(\S+)\s+(\d+)\s*$")
+CHAIN_LINE = re.compile(r"^scan_in\[(\d+)\]\s+->\s+scan_out\[(\d+)\]\s+(\S+)\s+(\d+)((?:\s+lockup(?:\s+\d+)+)?)\s*$")
+# Lockup latches pass a bit on in the same shift cycle, so a chain shifts
+# and inverts as its flops alone
+LOCKUP = re.compile(r"^\s*DLL\w*\s", re.M)
 
 
 class CheckError(Exception):
@@ -54,7 +57,10 @@ def read_chains(path):
         match = CHAIN_LINE.match(line)
         if not match:
             raise CheckError(f"{path}:{number}: unreadable chain '{line}'")
-        chains.append((int(match[1]), int(match[2]), match[3], int(match[4])))
+        latches = [int(word) for word in match[5].split()[1:]]
+        if latches != sorted(latches) or any(not 0 < position < int(match[4]) for position in latches):
+            raise CheckError(f"{path}:{number}: lockup latches out of place in '{line}'")
+        chains.append((int(match[1]), int(match[2]), match[3], int(match[4]), latches))
     if not chains:
         raise CheckError(f"{path} lists no chains")
     for position in (0, 1):
@@ -79,8 +85,9 @@ def prepare(netlist, chains, out):
     renamed = out / "netlist_rvt.v"
     renamed.write_text(FLAVOUR.sub(r"\1R", text))
 
-    # Every scan flop must sit on a listed chain
+    # Every scan flop and lockup latch must sit on a listed chain
     scan_flops = len(re.findall(r"^\s*SDFH\w*\s", text, re.M))
+    latches = len(LOCKUP.findall(text))
 
     table = out / "chains.txt"
     table.write_text("".join(f"{chain[0]} {chain[1]} {chain[3]}\n" for chain in chains))
@@ -88,7 +95,7 @@ def prepare(netlist, chains, out):
     files = out / "files.f"
     lines = [str(BENCH), str(renamed)] + [str(CELL_MODELS / name) for name in MODEL_FILES]
     files.write_text("\n".join(lines) + "\n")
-    return files, table, scan_flops
+    return files, table, scan_flops, latches
 
 
 def simulate(netlist, chains_path, out):
@@ -96,11 +103,13 @@ def simulate(netlist, chains_path, out):
     if not command:
         raise CheckError("SCAN_SIMULATOR is not set (the make include in tools/ sets it)")
     chains = read_chains(chains_path)
-    files, table, scan_flops = prepare(netlist, chains, out)
+    files, table, scan_flops, latches = prepare(netlist, chains, out)
     listed = sum(chain[3] for chain in chains)
+    listed_latches = sum(len(chain[4]) for chain in chains)
     arguments = shlex.split(command) + ["-f", str(files), "--top", "scan_shift_tb", f"+chains={table}"]
     log = out / "scan_shift.log"
-    print(f"scan_shift_sim: {len(chains)} chains of {netlist}, {listed} flops; log {log}")
+    print(f"scan_shift_sim: {len(chains)} chains of {netlist}, {listed} flops, "
+          f"{listed_latches} lockup latches; log {log}")
     start = time.monotonic()
     with open(log, "w") as stream:
         run = subprocess.run(arguments, stdout=stream, stderr=subprocess.STDOUT)
@@ -113,6 +122,8 @@ def simulate(netlist, chains_path, out):
     faults = []
     if scan_flops != listed:
         faults.append(f"{scan_flops} scan flops in the netlist, {listed} in the chain list")
+    if latches != listed_latches:
+        faults.append(f"{latches} lockup latches in the netlist, {listed_latches} in the chain list")
     if run.returncode != 0 or not passed:
         faults.append(f"the shift simulation failed (exit {run.returncode})")
     if faults:
@@ -120,7 +131,11 @@ def simulate(netlist, chains_path, out):
 
 
 def self_test():
-    """The bad case has one chain a flop short and one chain cut."""
+    """The bad case has one chain a flop short and one chain cut.
+
+    Its first chain passes through a lockup latch and must shift correctly.
+    A second latch sits on the short chain without being listed.
+    """
     out = ROOT / "build/checks/self_test/scan"
     arguments = [sys.executable, __file__, "--netlist", str(CASES / "scan_bad.v"),
                  "--chains", str(CASES / "scan_bad.chains"), "--out", str(out)]
@@ -129,9 +144,11 @@ def self_test():
     print(output, end="")
     if run.returncode == 0:
         raise CheckError("self-test: the bad case passed")
-    for text in ("scan_in[1] -> scan_out[1]: ", "behaves as a chain of 2 flops",
+    for text in ("scan_in[0] -> scan_out[0]: 3 flops, inverting",
+                 "scan_in[1] -> scan_out[1]: ", "behaves as a chain of 2 flops",
                  "scan_in[2] -> scan_out[2]: ", "FAIL: 2 of 3 chains",
-                 "7 scan flops in the netlist, 8 in the chain list"):
+                 "7 scan flops in the netlist, 8 in the chain list",
+                 "2 lockup latches in the netlist, 1 in the chain list"):
         if text not in output:
             raise CheckError(f"self-test: no report of '{text}'")
     run = subprocess.run(arguments[:4] + ["--chains", str(CASES / "no_such.chains"), "--out", str(out)],

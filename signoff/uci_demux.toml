@@ -44,6 +44,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches at the entry and exit of each offset group's scan segment, transparent while the launching clock is low; they lie only on scan links, which func leaves unread with scan_en held low"
+
 # ============================================================================
 # Crossings
 # ============================================================================

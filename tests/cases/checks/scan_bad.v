@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// scan_bad.v : netlist with one chain short and one cut
+// scan_bad.v : netlist with lockup latches, one chain short and one cut
 // ----------------------------------------------------------------------------
 module uci_demux (clk_core, clk_dmp, clk_dec, scan_clk, rst_core_n, rst_dmp_n, rst_dec_n,
     scan_mode, scan_en, scan_in, scan_out, dmp_valid, dmp_ready, dmp_config, dmp_data,
@@ -43,18 +43,22 @@ module uci_demux (clk_core, clk_dmp, clk_dec, scan_clk, rst_core_n, rst_dmp_n, r
  wire low;
  wire [2:0] chain0;
  wire [1:0] chain1;
+ wire lockup0;
+ wire lockup1;
  wire [1:0] chain2;
 
  BUFx4_ASAP7_75t_SL clock_buffer (.A(scan_clk), .Y(clock));
  TIELOx1_ASAP7_75t_L tie_low (.L(low));
 
  SDFHx1_ASAP7_75t_R chain0_0 (.CLK(clock), .D(low), .SE(scan_en), .SI(scan_in[0]), .QN(chain0[0]));
- SDFHx1_ASAP7_75t_L chain0_1 (.CLK(clock), .D(low), .SE(scan_en), .SI(chain0[0]), .QN(chain0[1]));
+ DLLx1_ASAP7_75t_L chain0_lockup (.CLK(clock), .D(chain0[0]), .Q(lockup0));
+ SDFHx1_ASAP7_75t_L chain0_1 (.CLK(clock), .D(low), .SE(scan_en), .SI(lockup0), .QN(chain0[1]));
  SDFHx2_ASAP7_75t_SL chain0_2 (.CLK(clock), .D(low), .SE(scan_en), .SI(chain0[1]), .QN(chain0[2]));
  BUFx2_ASAP7_75t_R chain0_out (.A(chain0[2]), .Y(scan_out[0]));
 
  SDFHx1_ASAP7_75t_R chain1_0 (.CLK(clock), .D(low), .SE(scan_en), .SI(scan_in[1]), .QN(chain1[0]));
- SDFHx1_ASAP7_75t_R chain1_1 (.CLK(clock), .D(low), .SE(scan_en), .SI(chain1[0]), .QN(chain1[1]));
+ DLLx1_ASAP7_75t_R chain1_lockup (.CLK(clock), .D(chain1[0]), .Q(lockup1));
+ SDFHx1_ASAP7_75t_R chain1_1 (.CLK(clock), .D(low), .SE(scan_en), .SI(lockup1), .QN(chain1[1]));
  BUFx2_ASAP7_75t_R chain1_out (.A(chain1[1]), .Y(scan_out[1]));
 
  SDFHx1_ASAP7_75t_R chain2_0 (.CLK(clock), .D(low), .SE(scan_en), .SI(scan_in[2]), .QN(chain2[0]));
