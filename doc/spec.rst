@@ -648,10 +648,21 @@ logic runs in a band between them in data-flow order, west to east. If the
 trial area gives a core of at least 340 um height, columns of four banks
 facing a central spine are the alternative to compare.
 
-The cells of the current RTL take 15,164 um2, so the 48 % outline comes out at
-a core of 237.9 x 356.9 um (``make floorplan``). That height is above 340 um,
-and the columns of four banks were not built for comparison. The tiers of
-eight were kept.
+The outline was fixed at RTL freeze from the frozen netlist, whose cells
+take 15,096.7 um2 after synthesis. With the macros that gives a core of
+40,680.6 / 0.48 = 84,751 um2, snapped to whole sites and rows. The core is
+surrounded by a margin of 2.16 um. The coordinates are listed below.
+
+==================  ===============================  ===================
+Outline             Corners (um)                     Area (um2)
+==================  ===============================  ===================
+Die                 (0, 0) to (242.028, 360.990)     87,369.7
+Core                (2.160, 2.160) to                84,783.3
+                    (239.868, 358.830)
+==================  ===============================  ===================
+
+The core height is above 340 um, and the columns of four banks were not
+built for comparison. The tiers of eight were kept.
 
 8.2  Regions
 ============
@@ -760,12 +771,13 @@ no chain holds more than 1,000 flops. The synchronizer stages stay out of the
 chains. Clock gates have their test enable tied to ``scan_en``. The functional
 mode holds ``scan_mode`` and ``scan_en`` low by case analysis.
 
-The plan ordered the registers with a planned offset into chain segments of
-their own, with a lockup latch at each entry and exit. The chains are
-stitched by location within each domain, and the lockup latches are not
-built, because the planned offsets came out at only -10 ps on the banks and 0
-on the fetch registers. Scan shift hold at FF has not been checked against
-this, so the point stays open (design review, DR-9).
+The registers of each offset group leave the location order of their domain
+and form a chain segment of their own, with a lockup latch (DLLx1,
+transparent while its clock is low) at the entry and the exit. Each latch is
+clocked by the flop that launches into it, so a bit moves on half a cycle
+after that edge whatever the skew to the capturing flop. The fetch
+registers are the only group of flops, and they form one segment of 512
+flops between two latches (design review, DR-9).
 
 The input FIFO's storage is written on CLK_DMP. With 8 entries the placement
 of the current RTL (``make place``) gives the CLK_DMP domain two chains of
