@@ -320,6 +320,23 @@
       drain(500.0);
     end
 
+    // The LDPC decoder stops in mid-slot until every buffer behind its port
+    // is full, and the decoder reset then discards that slot with all of it
+    // held. The slots after it must leave complete and in order.
+    if (which == RESET_DEC) begin
+      id = add_legal("stopped_ldpc", moderate_data(random_c_init()));
+      while (!slots[id].seen[PORT_LDPC]) @(posedge dec_clock);
+      ldpc_hold = 1;
+      wait_queue_empty();
+      #(1us);
+      length = rng.range(10, 60);
+      pulse_reset(which, rng.below(3), 0, length, 0);
+      ldpc_hold = 0;
+      void'(add_legal("after_stop_data", moderate_data(random_c_init())));
+      void'(add_legal("after_stop_small", small_slot(random_c_init())));
+      drain(500.0);
+    end
+
     // just before an edge of the port's own clock, with both decoders stalling
     ldpc_ready_percent  = 60;
     polar_ready_percent = 60;
