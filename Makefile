@@ -31,6 +31,7 @@ STAMPS        := $(BUILD)/stamps
 # Checks of the project's own, added by scripts/checks.mk when present
 CHECK_TARGETS :=
 -include scripts/checks.mk
+-include tools/bench.mk
 
 .PHONY: all synth floorplan place cts shift route final eco counts equiv equiv-rtl equiv-layout test-equiv early check-floorplan \
         test-check-floorplan picture report ci signoff signoff-timing clean FORCE
@@ -171,7 +172,7 @@ report: $(ROUTED).def
 	done
 	grep -h -A2 "^corner" $(BUILD)/route/report_SS.txt $(BUILD)/route/report_FF.txt
 
-ci: test-check-floorplan own-checks-self-test
+ci: test-check-floorplan own-checks-self-test bench-sim
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci-function
 	$(MAKE) place
 	$(MAKE) -j4 --output-sync check-floorplan equiv test-equiv early

@@ -100,7 +100,7 @@
         if (slots[k].model.polar[i].kind == KIND_TWO_BIT) reached[slots[k].cfg.qm / 2 + 3] = 1;
       end
       for (int l = 0; l < SYMBOLS; l++) begin
-        foreach (slots[k].model.owner[l][j]) begin
+        for (int j = 0; j < slots[k].model.owner[l].size(); j++) begin
           if (slots[k].model.owner[l][j] == OWNER_ACK && slots[k].model.under_owner[l][j] == OWNER_DATA) over_data = 1;
           if (slots[k].model.owner[l][j] == OWNER_ACK && slots[k].model.under_owner[l][j] == OWNER_CSI2) over_csi2 = 1;
         end
