@@ -49,11 +49,26 @@ def design_files():
     return [ROOT / name for name in design["files"]]
 
 
+def corrected_bank(path, out):
+    """A copy of the kit's bank model whose write replaces the stored word."""
+    text = Path(path).read_text()
+    wrong = "mem[addr_in] <= (wd_in) | (mem[addr_in]);"
+    if wrong not in text:
+        raise CheckError(f"{path}: the bank model's write line has changed")
+    out.mkdir(parents=True, exist_ok=True)
+    copy = out / Path(path).name
+    copy.write_text(text.replace(wrong, "mem[addr_in] <= wd_in;"))
+    return copy
+
+
 def file_list(out, design, macros, cells_as_library):
     lines = [str(BENCH)]
     for path in list(design) + list(macros):
         if not Path(path).is_file():
             raise CheckError(f"no source {path}")
+        # The kit's bank model ORs each write into the stored word
+        if Path(path).name == "fakeram_256x128.v":
+            path = corrected_bank(path, out)
         lines.append(str(path))
     for name in CELL_FILES:
         path = KIT_MODELS / name
