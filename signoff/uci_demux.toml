@@ -6,10 +6,14 @@ include = "signoff/uci_demux.limits.toml"
 design  = "design.json"
 patience = 3
 
+# A trial layout in another build folder: signoff run ... -D build=build/NAME
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/uci_demux.v"
-def   = "build/final/uci_demux.def"
-gds   = "build/final/uci_demux.gds"
+synth = "$build/synth/uci_demux.v"
+def   = "$build/final/uci_demux.def"
+gds   = "$build/final/uci_demux.gds"
 
 # ============================================================================
 # Modes
@@ -91,18 +95,22 @@ reason = "each domain's held reset, copied into the other domains through their 
 scheme = "qualified"
 from   = ["u_input_fifo.storage", "u_ldpc_fifo.storage", "u_polar_fifo.storage"]
 to     = ["u_input_fifo.g_data_bits.read_data_q", "u_ldpc_fifo.g_data_bits.read_data_q",
-          "u_polar_fifo.g_data_bits.read_data_q"]
+          "u_polar_fifo.g_data_bits.read_data_q", "u_ldpc_fifo.g_reset_bits.read_control_q",
+          "u_polar_fifo.g_reset_bits.read_control_q"]
 reason = "FIFO words are read only at entries that the synchronized write pointer shows written"
 
 # The reset copies of a FIFO side assert asynchronously through the clear of
 # their synchronizers. The side registers them once (close_request, own_held,
 # the port's ready flop) before any pointer or state bit reads them, so the
-# port closes on a clock edge.
+# port closes on a clock edge. The control fields of an east port clear on
+# the same reset, which also drives the port's valid low at once, so a field
+# caught while it clears is never offered.
 [[crossing]]
 scheme = "other"
 from   = ["rst_core_n", "rst_dmp_n", "rst_dec_n"]
 to     = ["u_input_fifo.g_write_port.pin_ready_q",
           "u_input_fifo.u_write_clear.close_request", "u_input_fifo.u_write_clear.own_held",
           "u_ldpc_fifo.u_read_clear.close_request", "u_ldpc_fifo.u_read_clear.own_held",
-          "u_polar_fifo.u_read_clear.close_request", "u_polar_fifo.u_read_clear.own_held"]
-reason = "reset copies registered once in the port's own domain before use; asserted asynchronously by design"
+          "u_polar_fifo.u_read_clear.close_request", "u_polar_fifo.u_read_clear.own_held",
+          "u_ldpc_fifo.g_reset_bits.read_control_q", "u_polar_fifo.g_reset_bits.read_control_q"]
+reason = "reset copies registered once in the port's own domain before use, and east control fields cleared while valid is held low; asserted asynchronously by design"
