@@ -16,13 +16,15 @@ set block [ord::get_db_block]
 # Port buffers and static nets
 # ============================================================================
 
-# Every port that switches meets a buffer or a flop, never other logic
+# Every port that switches meets a buffer or a flop, never other logic. An
+# output that shares its flop with other loads gets a buffer of its own.
 foreach bterm [$block getBTerms] {
     if {[$bterm getName] in $unbuffered_ports} continue
     set net [$bterm getNet]
     if {[$net getSigType] ne "SIGNAL"} continue
     set logic 0
     foreach iterm [$net getITerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [$iterm isInputSignal]} { set logic 1 }
         if {[$bterm getIoType] eq "INPUT" && ![$iterm isInputSignal]} continue
         if {[$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]} continue
         set master [[$iterm getInst] getMaster]
