@@ -25,6 +25,7 @@ PLACED        := $(BUILD)/place/$(TOP)
 CLOCKED       := $(BUILD)/cts/$(TOP)
 SHIFTED       := $(BUILD)/shift/$(TOP)
 ROUTED        := $(BUILD)/route/$(TOP)
+CHANGED       := $(BUILD)/eco/$(TOP)
 FINAL         := $(BUILD)/final/$(TOP)
 STAMPS        := $(BUILD)/stamps
 
@@ -62,7 +63,8 @@ $(eval $(call stamp_rule,place,$(STAMPS)/floorplan.sha256 $(COMMON_INPUTS) flow/
 $(eval $(call stamp_rule,cts,$(STAMPS)/place.sha256 $(COMMON_INPUTS) flow/clock.tcl flow/offsets.tcl))
 $(eval $(call stamp_rule,shift,$(STAMPS)/cts.sha256 $(COMMON_INPUTS) constraints/$(TOP).scan_shift.sdc flow/shift.tcl))
 $(eval $(call stamp_rule,route,$(STAMPS)/shift.sha256 $(COMMON_INPUTS) flow/route.tcl))
-$(eval $(call stamp_rule,final,$(STAMPS)/route.sha256 scripts/merge_gds.py))
+$(eval $(call stamp_rule,eco,$(STAMPS)/route.sha256 $(COMMON_INPUTS) constraints/$(TOP).scan_shift.sdc flow/eco.tcl flow/eco_tight.tcl flow/eco_shift_hold.tcl))
+$(eval $(call stamp_rule,final,$(STAMPS)/eco.sha256 scripts/merge_gds.py))
 
 # ============================================================================
 # Synthesis
@@ -91,6 +93,7 @@ place: $(PLACED).def
 cts: $(CLOCKED).def
 shift: $(SHIFTED).def
 route: $(ROUTED).def
+eco: $(CHANGED).def
 final: $(FINAL).gds
 
 # Each stage waits for the one before (order only) and reruns by its stamp
@@ -114,16 +117,23 @@ $(ROUTED).def: $(STAMPS)/route.sha256 | $(SHIFTED).def
 	mkdir -p $(dir $@)
 	FLOW_IN=$(SHIFTED) FLOW_OUT=$(ROUTED) $(LAYOUT) -log $(dir $@)log.txt flow/route.tcl
 
-$(FINAL).gds: $(STAMPS)/final.sha256 | $(ROUTED).def
+# Scan shift hold on the routed wires, first at SS, then at FF; setup
+# slack in func is taken at SS
+$(CHANGED).def: $(STAMPS)/eco.sha256 | $(ROUTED).def
 	mkdir -p $(dir $@)
-	cp $(ROUTED).def $(FINAL).def
-	python3 scripts/merge_gds.py $(FINAL).def $@
+	FLOW_CORNER=SS FLOW_IN=$(ROUTED) FLOW_OUT=$(dir $@)tight_SS.txt \
+	  $(LAYOUT) -log $(dir $@)tight_SS.log flow/eco_tight.tcl
+	FLOW_MODE=scan_shift FLOW_CORNER=SS FLOW_IN=$(ROUTED) FLOW_OUT=$(CHANGED)_SS FLOW_ECO=flow/eco_shift_hold.tcl \
+	  FLOW_TIGHT=$(dir $@)tight_SS.txt $(LAYOUT) -log $(dir $@)log_SS.txt flow/eco.tcl
+	FLOW_MODE=scan_shift FLOW_CORNER=FF FLOW_IN=$(CHANGED)_SS FLOW_OUT=$(CHANGED) FLOW_ECO=flow/eco_shift_hold.tcl \
+	  FLOW_TIGHT=$(dir $@)tight_SS.txt $(LAYOUT) -log $(dir $@)log_FF.txt flow/eco.tcl
+	grep -h "^shift hold" $(dir $@)log_SS.txt $(dir $@)log_FF.txt
 
-# A change on the routed database: make eco ECO=eco/NAME.tcl
-eco: $(ROUTED).def
-	test -n "$(ECO)"
-	mkdir -p $(BUILD)/eco
-	FLOW_IN=$(ROUTED) FLOW_OUT=$(BUILD)/eco/$(TOP) FLOW_ECO=$(ECO) $(LAYOUT) -log $(BUILD)/eco/log.txt flow/eco.tcl
+$(FINAL).gds: $(STAMPS)/final.sha256 | $(CHANGED).def
+	mkdir -p $(dir $@)
+	cp $(CHANGED).def $(FINAL).def
+	cp $(CHANGED).v $(FINAL).v
+	python3 scripts/merge_gds.py $(FINAL).def $@
 
 # ============================================================================
 # Checks
@@ -157,20 +167,20 @@ test-check-floorplan:
 	python3 scripts/check_floorplan.py --self-test
 
 # Cells and macros of the routed block, scaled down for the README
-picture: $(ROUTED).def
+picture: $(FINAL).gds
 	mkdir -p doc
-	QT_QPA_PLATFORM=offscreen DEF=$(ROUTED).def IMAGE=$(BUILD)/layout_full.png \
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL).def IMAGE=$(BUILD)/layout_full.png \
 	  openroad -exit -no_init -no_splash scripts/picture.tcl > $(BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/picture.log; exit 1; }
 	convert $(BUILD)/layout_full.png -resize 60% -colors 64 doc/layout.png
 
 # Extracted timing of the routed layout at each corner
-report: $(ROUTED).def
+report: $(CHANGED).def
 	for corner in SS FF; do \
-	  FLOW_CORNER=$$corner FLOW_IN=$(ROUTED) $(LAYOUT) -log $(BUILD)/route/report_$$corner.txt \
+	  FLOW_CORNER=$$corner FLOW_IN=$(CHANGED) $(LAYOUT) -log $(BUILD)/eco/report_$$corner.txt \
 	    flow/report.tcl > /dev/null || exit 1; \
 	done
-	grep -h -A2 "^corner" $(BUILD)/route/report_SS.txt $(BUILD)/route/report_FF.txt
+	grep -h -A2 "^corner" $(BUILD)/eco/report_SS.txt $(BUILD)/eco/report_FF.txt
 
 ci: test-check-floorplan own-checks-self-test bench-sim
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci-function
@@ -189,4 +199,4 @@ signoff-timing: final
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/counts $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/shift \
-	       $(BUILD)/route $(BUILD)/final $(BUILD)/equiv $(STAMPS)
+	       $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/equiv $(STAMPS)

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 load_stage $::env(FLOW_IN).odb
 set ::clock_tree_built 1
-read_constraints func
+read_constraints $flow_mode
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -16,7 +16,9 @@ set block [ord::get_db_block]
 # Edits
 # ============================================================================
 
-# Cells that stand now stay where they are; only new or resized ones move
+# Cells that stand now stay where they are; only new or resized ones move.
+# The fill cells go first, to leave room.
+remove_fillers
 set standing {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -25,7 +27,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-remove_fillers
 global_route -start_incremental
 
 # The change itself: a script of edits on this database
@@ -51,7 +52,8 @@ global_connect
 check_placement -verbose
 check_supplies
 
-estimate_parasitics -global_routing
+# Estimates after an incremental route read far off, so the wires are extracted
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
 

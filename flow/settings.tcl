@@ -143,3 +143,13 @@ set routing_adjustment    0.3
 # cells come in all three. Decap cells leave gate cuts at their edges that
 # the deck rejects (GCUT.AUX.1).
 set filler_cells          {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ============================================================================
+# Engineering change
+# ============================================================================
+
+# Scan shift hold on the routed database, one corner a session
+set eco_hold_margin       10.0
+set eco_hold_rounds       3
+set eco_hold_buffer       BUFx2_ASAP7_75t_R
+set eco_setup_reserve     100.0

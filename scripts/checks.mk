@@ -15,7 +15,7 @@ CHECKS_DIR ?= $(BUILD)/checks
 # Latest database of each kind, unless given on the command line
 CHECK_CLOCK_DEF ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).def $(BUILD)/route/$(TOP).def $(BUILD)/cts/$(TOP).def))
 CHECK_CELL_DEF  ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).def $(BUILD)/route/$(TOP).def $(BUILD)/cts/$(TOP).def))
-CHECK_NETLIST   ?= $(firstword $(wildcard $(BUILD)/route/$(TOP).v $(BUILD)/place/$(TOP).v))
+CHECK_NETLIST   ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).v $(BUILD)/route/$(TOP).v $(BUILD)/place/$(TOP).v))
 CHECK_CHAINS    ?= $(BUILD)/place/$(TOP).chains
 CHECK_SYNTH     ?= $(BUILD)/synth/$(TOP).v
 
