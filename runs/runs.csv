@@ -12,3 +12,9 @@ flow_1,clock_tree.rst,route,14.9,0,4.5,0,0,18242.5,new floorplan; banks planned 
 flow_2,route_signoff.rst,route,4.5,,-7.0,0,0,,current RTL; shift stage; sign-off slack: func setup +4.5 ps; shift hold -2.3 ps SS and -7.0 ps FF
 signoff_whole_1,route_signoff.rst,signoff,21.4,,-203.1,0,2140,18242.5,whole sign-off of the flow_1 layout: FAIL with 19 checks passed; shift hold -203 ps SS; 2140 DRC markers in grid via stacks
 ci_place,place_trial.rst,place,-71.6,-7061,,,,,CI placement of commit 11f521a; ideal clocks; before the clock tree and repair
+place_flag_medium,freeze_layout.rst,place,-105.6,-5325.7,,,,,block-end flag registered; medium synthesis effort; ideal clocks
+place_flag_high,freeze_layout.rst,place,4.4,0,,,,,high synthesis effort; ideal clocks; no failing endpoint
+route_freeze,freeze_layout.rst,route,19.8,0,5.1,0,0,18271.1,frozen outline; lockup latches; flow estimate after detailed route
+signoff_whole_2,freeze_layout.rst,signoff,37.4,,-24.8,0,0,18271.1,whole sign-off of route_freeze: FAIL with 21 checks passed; scan_shift hold -24.8 ps SS; one scan output without its buffer
+trial_eco,freeze_layout.rst,eco,17.3,0,10.0,0,0,18274.2,shift-hold change on the routed wires; 69 delay buffers; flow extraction; func hold FF +10.0 ps
+trial_eco_signoff,freeze_layout.rst,eco,24.4,,7.8,0,,18274.2,sign-off slack and electrical on trial_eco: all items pass; func hold FF +9.7 ps
