@@ -137,9 +137,9 @@ and status.
      - Scan shift hold at FF after the clock tree with the count of hold
        cells on scan nets. Scan shift simulation through every chain.
      - Open. The fetch registers form one segment between two lockup
-       latches and every chain shifts in the scan shift simulation. Scan
-       shift hold at FF on the routed layout is judged by the sign-off run
-       (section 2).
+       latches, every chain shifts in the scan shift simulation, and the
+       whole run of the frozen layout passes shift hold on every latch link.
+       Shift hold still misses elsewhere (section 2).
    * - DR-10
      - The tail after the last input beat was given as 470 cycles without the
        configuration beats. It is 469 - 1.125 C.
@@ -240,10 +240,13 @@ flops, so no order of segments by arrival arises. The placement of the
 current RTL has one segment of 512 flops in a CLK_CORE chain of 838 flops
 and 2 latches, and the longest chain holds 841 flops. The layout check
 follows every chain through the latches, and the scan shift simulation
-passes through all 32 chains of the placed netlist. Scan shift
-hold at FF after the clock tree, with the count of hold cells on scan nets,
-is judged by the sign-off run on the routed layout. That run has not yet
-been made with the latches, so no run covers the row.
+passes through all 32 chains of the routed netlist. The whole sign-off run
+of the frozen layout (Layouts of the Frozen RTL, section 3) timed the latch
+links with positive shift hold at every corner, but 11 to 13 other
+endpoints missed shift hold by up to 24.8 ps, in the CLK_DEC domain, whose
+SCAN_CLK leaves spread by 0.19 ns. The shift stage placed 1,181 hold cells.
+The flow now mends the misses on the routed wires; the row stays open until
+a whole run passes shift hold.
 
 Three rows pass with a part of their cover still missing. DR-3 has no
 assertion on the count of contributions per position, DR-15 has no case with

@@ -114,9 +114,9 @@ block they are bounded by ``set_max_delay -ignore_clock_latency`` of at most
 5  Floorplan and abutment
 ----------------------------------------------------------------------------
 
-The outline is a rectangle of 3:2 with the long side north-south, and it is
-fixed at RTL freeze. The current RTL gives a core of 237.9 x 356.9 um in a
-block of 242.2 x 361.3 um (``make floorplan``). The pins are placed as
+The outline is a rectangle of 3:2 with the long side north-south, fixed at
+RTL freeze. The block spans (0, 0) to (242.028, 360.990) um, 87,369.7 um2,
+and its core (2.160, 2.160) to (239.868, 358.830) um. The pins are placed as
 below.
 
 =============  ============================================  =============================

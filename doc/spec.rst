@@ -791,8 +791,7 @@ about 590 flops and the CLK_DEC domain one of 404. CLK_CORE takes the other
 The self-checking testbench is written from the Pipsissewa-UCIDM Port
 Interface, with a reference model of the slot, and compares every east beat
 with the model. Its runs are listed below. The sign-off command's bench check
-runs the first eleven, and all of them pass there. The random run is not in
-that list, and it passes when run alone on the same RTL.
+runs all twelve, and all of them pass there.
 
 ================  ================================================================
 Run               Checks
@@ -809,7 +808,8 @@ illegal           every illegal configuration, stray beats, cut slots, a reset
                   inside the configuration beats
 reset_dmp,        each reset alone in mid-traffic, at cycle 2,000 of the second
 reset_dec,        workload slot, just before an edge, inside the configuration
-reset_core        beats, and while the two east ports carry different slots
+reset_core        beats, and while the two east ports carry different slots;
+                  reset_dec also resets with every tile buffer full
 back_to_back      equal configurations with different UCI payloads, so no stale sum
                   survives from the previous codeword
 workload          the sustained run of section 5.4, slot figure and input stall
@@ -839,3 +839,8 @@ Unit bench                 Checks
 The project's own checks add a four-state simulation that no control output
 is unknown after reset, on the RTL and on the synthesized netlist, and a scan
 shift simulation through every chain.
+
+The twelve runs also pass in the four-state simulator, with registers and
+memories starting unknown (``make bench-sim``, about 15 s). The bank model
+there is a copy of the kit's with its write corrected, because the kit's
+model ORs the write data into the stored word.
