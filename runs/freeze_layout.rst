@@ -131,6 +131,20 @@ Func hold                  +26.6 ps     +16.6 ps    +9.7 ps
 Shift hold                 +26.6 ps     +16.6 ps    +7.8 ps
 =========================  ===========  ==========  ==========
 
+The bank and accumulation-buffer paths of that layout, from the flow's
+extracted timing (``make report``), are listed below.
+
+====================================  ==============  ==============
+Path                                  SS              FF
+====================================  ==============  ==============
+Bank read, setup                      +200.8 ps       +348.0 ps
+Bank read, hold                       +252.3 ps       +228.5 ps
+Bank write, setup                     +160.6 ps       +505.1 ps
+Bank write, hold                      +100.1 ps       +19.8 ps
+Accumulation loop, setup              +61.6 ps        +301.1 ps
+Accumulation loop, hold               +166.8 ps       +155.2 ps
+====================================  ==============  ==============
+
 The project's own checks passed on that layout: CLK_CORE insertion and
 skew, the offset table, hold cells (2.46% of cell area), SLVT (7.38% of
 cells), the scan shift simulation through all 32 chains and both reset
