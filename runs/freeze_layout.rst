@@ -131,6 +131,13 @@ Func hold                  +26.6 ps     +16.6 ps    +9.7 ps
 Shift hold                 +26.6 ps     +16.6 ps    +7.8 ps
 =========================  ===========  ==========  ==========
 
+A second partial run on the same layout (``--only
+structure,equiv,lvs,placement,routing,clocks``) passed structure (the two
+latches allowed), equivalence of the final netlist with the synthesized one,
+LVS and placement. It was stopped after 47 minutes, before routing and clocks
+had reported, to land the work; those two checks are unjudged on this
+layout.
+
 The bank and accumulation-buffer paths of that layout, from the flow's
 extracted timing (``make report``), are listed below.
 
