@@ -75,3 +75,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_slot_cycles"
 max = 4600
+
+# Outline fixed at RTL freeze: 48% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 87369
+max = 87370
