@@ -174,13 +174,16 @@ picture: $(FINAL).gds
 	  || { tail -20 $(BUILD)/picture.log; exit 1; }
 	convert $(BUILD)/layout_full.png -resize 60% -colors 64 doc/layout.png
 
-# Extracted timing of the routed layout at each corner
+# Extracted timing of the routed layout in each mode at SS and FF, with the
+# worst three paths of each clock group
 report: $(CHANGED).def
-	for corner in SS FF; do \
-	  FLOW_CORNER=$$corner FLOW_IN=$(CHANGED) $(LAYOUT) -log $(BUILD)/eco/report_$$corner.txt \
-	    flow/report.tcl > /dev/null || exit 1; \
+	for mode in func scan_shift; do \
+	  for corner in SS FF; do \
+	    FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_IN=$(CHANGED) $(LAYOUT) \
+	      -log $(BUILD)/eco/report_$${mode}_$$corner.txt flow/report.tcl > /dev/null || exit 1; \
+	  done; \
 	done
-	grep -h -A2 "^corner" $(BUILD)/eco/report_SS.txt $(BUILD)/eco/report_FF.txt
+	grep -h "^corner\|^worst slack\|^path" $(BUILD)/eco/report_*_SS.txt $(BUILD)/eco/report_*_FF.txt
 
 ci: test-check-floorplan own-checks-self-test bench-sim
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci-function
@@ -190,7 +193,7 @@ ci: test-check-floorplan own-checks-self-test bench-sim
 # Every level from the checkout to GDS, then the sign-off command and the
 # project's own checks; a missing check fails.
 signoff: final
-	signoff run $(SIGNOFF) --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF) --record --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS)
 	@test -n "$(strip $(CHECK_TARGETS))" || { echo "signoff: scripts/checks.mk defines no checks"; exit 1; }
 	$(MAKE) $(CHECK_TARGETS)
 
