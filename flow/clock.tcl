@@ -60,8 +60,20 @@ foreach inst [$block getInsts] {
 # large clock gates near their registers keep the gated branches, which set
 # the insertion delay, shallow.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew -clone_clock_gates
+    -max_skew $clock_max_skew -max_slew $clock_max_slew -clone_clock_gates \
+    -sink_clustering_size $clock_cluster_size
 set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Scan clock off the functional repairs
+# ============================================================================
+
+# The copies of the clock muxes spread scan_clk over the die, and in this
+# mode it is plain data. The repairs below would buffer it unevenly, so the
+# copies go back on the bare port net, which they then leave alone. The
+# shift stage builds its tree.
+strip_port_net $scan_clock_port
+[[$block findBTerm $scan_clock_port] getNet] setDoNotTouch 1
 estimate_parasitics -placement
 
 # ============================================================================
@@ -146,15 +158,20 @@ dict for {inst buffer} $chosen {
     set x [expr {double($x) / $dbu}]
     set y [expr {double($y) / $dbu}]
     # Near taps first, since long tap wires track the tree badly across
-    # corners; the reach grows until there are enough to try
+    # corners. The reach grows until there are enough to try, and some of
+    # them early, because delay cells can mend an early tap but not a late one.
     set guesses {}
-    for {set reach $clock_tap_radius} {[llength $guesses] < $clock_tap_tries && $reach < 1000} {set reach [expr {2 * $reach}]} {
+    set early   0
+    for {set reach $clock_tap_radius} {([llength $guesses] < $clock_tap_tries || $early < $clock_tap_early) && $reach < 1000} {set reach [expr {2 * $reach}]} {
         set guesses {}
+        set early   0
         foreach candidate $taps {
             lassign $candidate net tap_x tap_y arrival
             set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
             if {$distance > $reach} continue
-            lappend guesses [list [expr {abs($arrival + $distance * $clock_wire_delay + $clock_tap_delay - $target)}] $net]
+            set estimate [expr {$arrival + $distance * $clock_wire_delay + $clock_tap_delay - $target}]
+            if {$estimate <= 0} { incr early }
+            lappend guesses [list [expr {abs($estimate)}] $net]
         }
     }
     if {![llength $guesses]} { utl::error FLOW 21 "no clock tap for $name" }

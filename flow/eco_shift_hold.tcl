@@ -2,10 +2,9 @@
 # eco_shift_hold.tcl : scan shift hold on the routed wires
 # ----------------------------------------------------------------------------
 
-# In shift, SCAN_CLK reaches the copies of the CLK_DEC mux through buffers
-# that the functional repairs placed, so its leaves spread by up to 0.2 ns
-# and a few scan links miss hold once routed. The misses are found on the
-# extracted wires at this session's corner, and each scan input among them
+# The shift stage repairs hold on estimated wires, so a few shift paths
+# miss hold once routed. The misses are found on the extracted wires at
+# this session's corner, and each scan input among them
 # gets a delay buffer. A functional input or an output port gets one only
 # if its func setup slack at SS, listed by eco_tight.tcl, leaves room for it.
 

@@ -25,6 +25,8 @@ add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing $strap_m5_sp
     -pitch $strap_m5_pitch -offset $strap_m5_offset
 add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -spacing $strap_m6_spacing \
     -pitch $strap_m6_pitch -offset $strap_m6_offset
+add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -spacing $strap_m7_spacing \
+    -pitch $strap_m7_pitch -offset $strap_m7_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
     -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}] -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
@@ -33,13 +35,11 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# M6 and M8 both run east-west, so the mesh is reached by stacks from M5 to
-# M8 and from M6 to M9 through M7, which carries no supply. The default cut
-# arrays break the via spacing rules above M6, and a full array leaves pads
-# on M6 and M7 wider across their direction than the deck allows (640 nm),
-# so the arrays are cut down to a few rows or one column of wide cuts.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_mesh -max_rows $stack_rows
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $cut_pitch_wide -max_columns 1
+# M6 and M8 both run east-west and meet only through the thin M7 straps.
+# Wider M7 pads or stacks at arbitrary x would cover SoC bus tracks. Cuts
+# stand 80 nm apart, since the default spacing above M6 breaks the deck.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_thin
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_thin
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_mesh
 
 # ============================================================================

@@ -78,8 +78,16 @@ set mesh_spacing          1.0
 set mesh_pitch            21.6
 set macro_strap_pitch     5.4
 set cut_pitch_mesh        0.114
-set cut_pitch_wide        {0.34 0.08}
-set stack_rows            4
+set cut_pitch_thin        {0.08 0.08}
+
+# M7 straps are one track wide and sit on the two kept tracks of a group of
+# three (x = 0.016 and 0.080 um past a multiple of 0.192 um), so the SoC
+# bus track between the groups stays open. The offset runs from the core
+# edge at x = 2.160 um, 0.048 um past such a multiple, to the strap's centre.
+set strap_m7_width        0.032
+set strap_m7_spacing      0.032
+set strap_m7_pitch        2.304
+set strap_m7_offset       1.120
 set m8_resistance         8.4e-3
 set m9_resistance         8.9e-3
 
@@ -110,6 +118,9 @@ set clock_root_buffer     BUFx24_ASAP7_75t_SL
 set clock_wire_layer      M5
 set clock_max_skew        60
 set clock_max_slew        55
+# Left to itself the tree builder filled leaf clusters up to 64 sinks, and a
+# small change of the power grid then took CLK_CORE from 328 to 397 ps
+set clock_cluster_size    24
 set clock_mux_master      AO22x2_ASAP7_75t_SL
 set clock_gate_master     ICGx5_ASAP7_75t_SL
 set macro_clock_pin       clk
@@ -122,10 +133,18 @@ set clock_tap_buffer      BUFx16f_ASAP7_75t_SL
 set clock_tap_radius      60
 set clock_tap_delay       20
 set clock_tap_tries       16
+set clock_tap_early       4
 set clock_wire_delay      0.5
 set clock_delay_buffer    BUFx2_ASAP7_75t_SL
 set clock_tap_step        14
 set clock_tap_delay_cells 5
+
+# Scan clock: a root at the port, a buffer for each functional domain and
+# one beside each clock mux copy, then delay cells until every copy's
+# registers are clocked together
+set scan_clock_port       scan_clk
+set scan_clock_buffer     BUFx12_ASAP7_75t_SL
+set scan_clock_rounds     12
 
 # ============================================================================
 # Repair and routing

@@ -179,6 +179,63 @@ proc check_constrained {} {
 }
 
 # ============================================================================
+# Scan clock
+# ============================================================================
+
+# Loads that a port reaches through buffers and inverters alone, and the
+# cells between. For scan_clk the loads are the scan inputs of the clock mux
+# copies.
+proc port_loads {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set loads {}
+    set cells {}
+    set queue [list [list $net 0]]
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] net inverted
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUF|INV)} $master]} {
+                if {$inverted} { utl::error FLOW 5 "$port reaches [$inst getName] inverted" }
+                lappend loads $iterm
+                continue
+            }
+            lappend cells $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [list [$output getNet] [expr {$inverted ^ [string match INV* $master]}]]
+                }
+            }
+        }
+    }
+    return [list $loads $cells]
+}
+
+# Puts every load of a port back on the port's own net and removes the
+# buffers and inverters between, with their output nets.
+proc strip_port_net {port} {
+    set root [[[ord::get_db_block] findBTerm $port] getNet]
+    lassign [port_loads $port] loads cells
+    foreach iterm $loads {
+        if {[$iterm getNet] eq $root} continue
+        $iterm disconnect
+        $iterm connect $root
+    }
+    foreach inst $cells {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+        }
+        odb::dbInst_destroy $inst
+        foreach net $nets { odb::dbNet_destroy $net }
+    }
+    puts "$port: [llength $cells] buffers and inverters removed ahead of [llength $loads] loads"
+    return $loads
+}
+
+# ============================================================================
 # Reports
 # ============================================================================
 

@@ -11,6 +11,178 @@ set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Scan clock tree
+# ============================================================================
+
+# Clock pins of the registers and macros below a clock mux copy
+proc mux_leaves {inst} {
+    set leaves {}
+    set queue {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend queue [$iterm getNet] }
+    }
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            set master [$load getMaster]
+            if {[regexp {^(BUF|INV|ICG)} [$master getName]]} {
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+                }
+            } elseif {[$master isSequential] || [$master isBlock]} {
+                lappend leaves [get_pins [string map {\\ ""} [$load getName]]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $leaves
+}
+
+proc mean_arrival {pins {property arrival_min_rise}} {
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [get_property $pin $property]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    if {!$count} { return "" }
+    return [expr {$total / $count}]
+}
+
+# Port behind an input pin, through buffers and inverters
+proc port_behind {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} { return [[lindex $bterms 0] getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
+        set net "NULL"
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} { set net [$input getNet] }
+        }
+    }
+    return ""
+}
+
+proc scan_clock_cell {name x y} {
+    global scan_clock_buffer
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $scan_clock_buffer] $name]
+    set net  [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# The functional repairs and the tree builder's copies of the muxes left
+# scan_clk as bare wire to every copy; it is rebuilt here in this mode
+set scan_clock_net [[$block findBTerm $scan_clock_port] getNet]
+$scan_clock_net setDoNotTouch 0
+set loads [strip_port_net $scan_clock_port]
+
+# Copies grouped by the functional clock port behind their other inputs
+set domains {}
+foreach load $loads {
+    set domain none
+    foreach iterm [[$load getInst] getITerms] {
+        if {$iterm eq $load || ![$iterm isInputSignal]} continue
+        set port [port_behind $iterm]
+        if {$port ne "" && $port ni $static_ports && $port ne $scan_clock_port} { set domain $port }
+    }
+    dict lappend domains $domain $load
+}
+
+# Root at the port, a buffer at the middle of each domain's copies, a tap
+# beside each copy, so that every copy sees the same depth of cells
+lassign [[$block findBTerm $scan_clock_port] getFirstPinLocation] found x y
+set root [scan_clock_cell scan_clock_root $x $y]
+[$root findITerm A] connect $scan_clock_net
+set taps {}
+dict for {domain members} $domains {
+    set sum_x 0
+    set sum_y 0
+    foreach load $members {
+        lassign [$load getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $members]
+    set branch [scan_clock_cell scan_clock_$domain [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    [$branch findITerm A] connect [[$root findITerm Y] getNet]
+    foreach load $members {
+        lassign [$load getAvgXY] found x y
+        set tap [scan_clock_cell scan_clock_tap_[llength $taps] $x $y]
+        [$tap findITerm A] connect [[$branch findITerm Y] getNet]
+        $load disconnect
+        $load connect [[$tap findITerm Y] getNet]
+        lappend taps [list $tap $load $domain [mux_leaves [$load getInst]]]
+    }
+}
+detailed_placement
+global_connect
+
+# Delay cells ahead of the early taps, until the registers below every copy
+# are clocked within half a delay cell of the latest copy. The copies are
+# matched at FF, by the early arrivals, because the deep CLK_CORE tree and
+# the delay cells scale apart between corners and hold binds at FF.
+for {set round 0} {$round < $scan_clock_rounds} {incr round} {
+    estimate_parasitics -placement
+    set means {}
+    foreach entry $taps {
+        lappend means [mean_arrival [lindex $entry 3]]
+    }
+    set target [tcl::mathfunc::max {*}[lsearch -all -inline -not $means {}]]
+    set added 0
+    foreach entry $taps mean $means {
+        if {$mean eq ""} { utl::error FLOW 30 "no clocked register below [[[lindex $entry 1] getInst] getName]" }
+        set lateness [expr {$mean - $target}]
+        if {$lateness > -$clock_tap_step / 2.0} continue
+        set tap [lindex $entry 0]
+        lassign [$tap getLocation] x y
+        set cells [expr {max(1, round(-$lateness / $clock_tap_step))}]
+        for {set cell 0} {$cell < $cells} {incr cell} {
+            insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins [$tap getName]/A] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name scan_clock_delay -net_name scan_clock_delay_net
+        }
+        incr added $cells
+    }
+    puts "scan clock round $round: $added delay cells"
+    if {!$added} break
+    detailed_placement
+}
+global_connect
+
+# The tree stays as built through the repairs of both modes
+lassign [port_loads $scan_clock_port] loads cells
+$scan_clock_net setDoNotTouch 1
+foreach inst $cells {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+    }
+}
+
+estimate_parasitics -placement
+foreach entry $taps {
+    lassign $entry tap load domain leaves
+    set name [string map {\\ ""} [[$load getInst] getName]]/[[$load getMTerm] getName]
+    puts [format "scan clock: %-32s %-9s %6d leaves  at SS %6.1f ps  at FF %6.1f ps" $name $domain \
+              [llength $leaves] [mean_arrival $leaves arrival_max_rise] [mean_arrival $leaves]]
+}
+puts "scan clock: [llength $cells] cells from $scan_clock_port to [llength $loads] clock mux inputs"
 
 # ============================================================================
 # Port buffers and static nets
@@ -50,9 +222,8 @@ estimate_parasitics -placement
 # Hold repair
 # ============================================================================
 
-# In shift, SCAN_CLK enters every domain through its own tree, so paths
-# between domains (reset copies, FIFO words) see the difference of two
-# insertion delays as skew.
+# Paths between domains (reset copies, FIFO words) and the port paths
+# still miss, since the input budgets allow no hold time at FF.
 set standing {}
 foreach inst [$block getInsts] { dict set standing $inst 1 }
 
