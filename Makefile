@@ -33,6 +33,7 @@ STAMPS        := $(BUILD)/stamps
 CHECK_TARGETS :=
 -include scripts/checks.mk
 -include tools/bench.mk
+-include scripts/views.mk
 
 .PHONY: all synth floorplan place cts shift route final eco counts equiv equiv-rtl equiv-layout test-equiv early check-floorplan \
         test-check-floorplan picture report ci signoff signoff-timing clean FORCE
@@ -185,7 +186,7 @@ report: $(CHANGED).def
 	done
 	grep -h "^corner\|^worst slack\|^path" $(BUILD)/eco/report_*_SS.txt $(BUILD)/eco/report_*_FF.txt
 
-ci: test-check-floorplan own-checks-self-test bench-sim
+ci: test-check-floorplan own-checks-self-test views-self-test bench-sim
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci-function
 	$(MAKE) place
 	$(MAKE) -j4 --output-sync check-floorplan equiv test-equiv early
