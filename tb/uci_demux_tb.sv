@@ -123,6 +123,28 @@ module uci_demux_tb;
   always @(posedge core_clock) core_cycles <= core_cycles + 1;
 
   // ==========================================================================
+  // Internal state
+  // ==========================================================================
+
+  // The bench runs on netlists too, so it names nothing inside the design.
+  // On RTL, uci_demux_probe_tb wraps it and calls probe_edge at every core
+  // edge. Without that wrapper probe_present stays low.
+  bit            probe_present = 1'b0;
+  probe_sample_t probe_now;
+  probe_sample_t probe_releases[$];
+  probe_sample_t probe_resets[$];
+  probe_sample_t probe_after_resets[$];
+
+  function automatic void probe_edge(probe_sample_t sample);
+    sample.cycle  = core_cycles;
+    probe_present = 1'b1;
+    if (probe_now.reset_first) probe_after_resets.push_back(sample);
+    probe_now     = sample;
+    if (sample.release_entry != 2'b00) probe_releases.push_back(sample);
+    if (sample.reset_first) probe_resets.push_back(sample);
+  endfunction
+
+  // ==========================================================================
   // Error reporting
   // ==========================================================================
 
@@ -314,6 +336,31 @@ module uci_demux_tb;
     return -1;
   endfunction
 
+  // The slot that a stray beat belongs to, for its error message
+  function automatic string beat_owner(int port);
+    slot_record s;
+    int         segment;
+    for (int k = slots.size() - 1; k >= 0; k--) begin
+      s = slots[k];
+      if (!s.expects(port) || !s.first_seen) continue;
+      if (port == PORT_POLAR) begin
+        segment = s.segment_of[polar_field];
+        if (segment >= 0 && polar_index < s.model.polar_beat_count(segment)
+            && s.model.polar_beat_ok(segment, polar_index, polar_data)) begin
+          return $sformatf(": field %0d index %0d of %s", polar_field, polar_index, s.label());
+        end
+      end else begin
+        foreach (s.ldpc_expect[i]) begin
+          if (ldpc_block == 4'(s.ldpc_expect[i].block) && ldpc_position == 16'(s.ldpc_expect[i].position)
+              && ldpc_data === s.ldpc_expect[i].data) begin
+            return $sformatf(": beat %0d of %s", i, s.label());
+          end
+        end
+      end
+    end
+    return "";
+  endfunction
+
   // Common part of every east beat. Returns the open slot, or -1 once the beat is dealt with.
   function automatic int east_common(int port, bit abort, bit start, bit others_zero);
     slot_record s;
@@ -375,7 +422,7 @@ module uci_demux_tb;
     end
 
     if (port_open[port] < 0) begin
-      error($sformatf("%s: beat outside any slot (no start beat before it)", port_name(port)));
+      error($sformatf("%s: beat outside any slot (no start beat before it)%s", port_name(port), beat_owner(port)));
       return -1;
     end
     return port_open[port];
@@ -707,11 +754,14 @@ module uci_demux_tb;
     offset = just_before ? period - 20 : rng.range(30, period - 30);
     wait_edge(phase_clock);
     #(offset * 1ps);
+    hold_reset(which, length_ns, abandon, $sformatf("%0d ps after a %s edge", offset, reset_name(phase_clock)));
+  endtask
 
+  // Asserts one reset at once and releases it about length_ns later.
+  task automatic hold_reset(int which, int length_ns, bit abandon, string where);
     west_force_valid = 1'b1;
     east_force_ready = 1'b1;
-    note($sformatf("%s asserted (%0d ps after a %s edge), %0d west beats accepted so far",
-                   reset_name(which), offset, reset_name(phase_clock), west_accepted));
+    note($sformatf("%s asserted (%s), %0d west beats accepted so far", reset_name(which), where, west_accepted));
     if (which == RESET_DMP && abandon) west_abandon();
     classify_at_assert(which);
     case (which)

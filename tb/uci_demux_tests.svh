@@ -361,6 +361,304 @@
   endtask
 
   // ==========================================================================
+  // reset_dec_polar: decoder reset while a read-out slot is still in polar
+  // ==========================================================================
+
+  // polar beats that the output FIFO (8 entries) and the port flops can hold
+  localparam int POLAR_OUTSIDE_BEATS = 10;
+
+  // errors seen since a case began
+  function automatic void case_result(string name, int errors_before);
+    note($sformatf("case %s: %0d errors", name, errors - errors_before));
+  endfunction
+
+  // A slot has been read out of the banks in full once every LDPC beat has
+  // left and the first beat of its last polar field has reached the port,
+  // because a mother code drains only after its last LLR has been added.
+  function automatic bit last_field_open(slot_record s);
+    return s.done[PORT_LDPC] && (s.fields_done == s.polar_fields - 1) && (s.field_open >= 0)
+           && (s.field_next[s.field_open] > 0);
+  endfunction
+
+  function automatic bit last_field_offered(slot_record s);
+    return s.done[PORT_LDPC] && (s.fields_done == s.polar_fields - 1) && polar_valid && polar_start
+           && !polar_abort && polar_matches(s);
+  endfunction
+
+  task automatic test_reset_dec_polar();
+    west_gap_percent    = 0;
+    ldpc_ready_percent  = 100;
+    polar_ready_percent = 100;
+    reset_in_drain();
+    reset_in_fifo();
+    void'(add_legal("final", small_slot(random_c_init())));
+    drain();
+    if (resets_done < 2) error("fewer resets than planned");
+  endtask
+
+  // (a) while the mother code drains, with its first beats already gone
+  task automatic reset_in_drain();
+    slot_record    s;
+    probe_sample_t state;
+    int            id;
+    int            field;
+    int            threshold;
+    int            remaining;
+    int            errors_before;
+    realtime       start;
+
+    errors_before = errors;
+    printed       = 0;
+    id        = add_legal("drain_reset", polar_tail(random_c_init()));
+    s         = slots[id];
+    threshold = rng.range(4, 24);
+    start     = $realtime;
+    while (!(last_field_open(s) && s.field_next[s.field_open] >= threshold) && $realtime - start < 20000.0) begin
+      @(posedge dec_clock);
+    end
+    #(rng.range(30, DEC_PERIOD_PS - 30) * 1ps);
+
+    // the state must be there at the reset, or the case proves nothing
+    field     = s.field_open;
+    remaining = (field >= 0) ? s.model.polar_beat_count(s.segment_of[field]) - s.field_next[field] : 0;
+    if (!last_field_open(s) || remaining < POLAR_OUTSIDE_BEATS + 2) begin
+      error($sformatf("%s: the reset found no drain of a read-out slot (ldpc done %0d, field %0d, %0d beats to leave)",
+                      s.label(), s.done[PORT_LDPC], field, remaining));
+    end
+    state = probe_now;
+    hold_reset(RESET_DEC, rng.range(10, 60), 0,
+               $sformatf("%s read out, %0d beats of field %0d still to leave", s.label(), remaining, field));
+    if (probe_present) begin
+      note($sformatf("at the reset: entries valid %b, drain active %0d, polar FIFO %0d entries, started %b, polar_drop %b",
+                     state.entry_valid, state.drain_active, state.polar_fill, state.started, state.polar_drop));
+      if (state.entry_valid != 2'b00) error($sformatf("%s: its slot entry was still held at the reset", s.label()));
+      if (!state.drain_active) error($sformatf("%s: the drain was not running at the reset", s.label()));
+    end else begin
+      note("internal state not sampled: no probe wrapper around the bench");
+    end
+
+    void'(add_legal("after_drain", small_slot(random_c_init())));
+    drain(500.0);
+    case_result("drain", errors_before);
+  endtask
+
+  // (b) with polar_ready low, so that the first beats wait in the output FIFO
+  task automatic reset_in_fifo();
+    slot_record    s;
+    probe_sample_t state;
+    int            id;
+    int            errors_before;
+    realtime       start;
+
+    errors_before = errors;
+    printed       = 0;
+    polar_hold    = 1;
+    id    = add_legal("fifo_reset", polar_tail(random_c_init()));
+    s     = slots[id];
+    start = $realtime;
+    while (!last_field_offered(s) && $realtime - start < 20000.0) @(posedge dec_clock);
+
+    // the FIFO fills and the drain stops behind it
+    #(300ns);
+    @(posedge dec_clock);
+    #(rng.range(30, DEC_PERIOD_PS - 30) * 1ps);
+    if (!last_field_offered(s)) begin
+      error($sformatf("%s: the reset found no first polar beat of a read-out slot waiting at the port (ldpc done %0d, polar_valid %0d)",
+                      s.label(), s.done[PORT_LDPC], polar_valid));
+    end
+    state = probe_now;
+    hold_reset(RESET_DEC, rng.range(10, 60), 0, $sformatf("%s read out, its first polar beat waiting", s.label()));
+    polar_hold = 0;
+    if (probe_present) begin
+      note($sformatf("at the reset: entries valid %b, drain active %0d, polar FIFO %0d entries, started %b, polar_drop %b",
+                     state.entry_valid, state.drain_active, state.polar_fill, state.started, state.polar_drop));
+      if (state.entry_valid != 2'b00) error($sformatf("%s: its slot entry was still held at the reset", s.label()));
+      if (state.polar_fill == 0) error($sformatf("%s: the polar FIFO was empty at the reset", s.label()));
+      if (!state.drain_active) error($sformatf("%s: no beat was left behind the FIFO at the reset", s.label()));
+    end else begin
+      note("internal state not sampled: no probe wrapper around the bench");
+    end
+
+    void'(add_legal("after_fifo", small_slot(random_c_init())));
+    drain(500.0);
+    case_result("fifo", errors_before);
+  endtask
+
+  // ==========================================================================
+  // reset_release: decoder reset first seen in the cycle of a slot's release
+  // ==========================================================================
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  function automatic longint greatest_divisor(longint a, longint b);
+    longint r;
+    while (b != 0) begin
+      r = a % b;
+      a = b;
+      b = r;
+    end
+    return a;
+  endfunction
+
+  // The three functional clocks come back to the same phases after this many
+  // ps, 1,017 ns at the nominal periods.
+  function automatic longint clock_pattern_ps();
+    longint pattern;
+    pattern = core_period_ps;
+    pattern = pattern / greatest_divisor(pattern, DMP_PERIOD_PS) * DMP_PERIOD_PS;
+    pattern = pattern / greatest_divisor(pattern, DEC_PERIOD_PS) * DEC_PERIOD_PS;
+    return pattern;
+  endfunction
+
+  // Resets every domain from a core edge at or after origin_ps. A slot sent
+  // after it meets the same cycles as after any edge a whole clock pattern
+  // away, so a second pass repeats the first cycle for cycle.
+  task automatic restart_at(longint origin_ps, output longint edge_ps, output longint edge_cycle);
+    if (origin_ps - now_ps() > 100) #((origin_ps - now_ps() - 100) * 1ps);
+    @(posedge core_clock);
+    edge_ps    = now_ps();
+    edge_cycle = core_cycles;
+    east_force_ready = 1'b1;
+    #(100ps);
+    classify_at_assert(RESET_CORE);
+    rst_core_n = 1'b0;
+    rst_dmp_n  = 1'b0;
+    rst_dec_n  = 1'b0;
+    #(100ns);
+    classify_at_release(RESET_CORE);
+    rst_dmp_n = 1'b1;
+    #(300ps);
+    rst_dec_n = 1'b1;
+    #(300ps);
+    rst_core_n = 1'b1;
+    resets_done++;
+    note($sformatf("every reset released, restart from the core edge at %0d ps", edge_ps));
+    #(200ns);
+    east_force_ready = 1'b0;
+  endtask
+
+  // The release of the one slot in flight after a restart, or cycle -1
+  function automatic probe_sample_t release_after(longint cycle);
+    probe_sample_t none;
+    foreach (probe_releases[i]) begin
+      if (probe_releases[i].cycle > cycle) return probe_releases[i];
+    end
+    none.cycle = -1;
+    return none;
+  endfunction
+
+  function automatic bit traffic_held(probe_sample_t state, bit on_ldpc);
+    return on_ldpc ? !state.turn_idle : !state.polar_idle;
+  endfunction
+
+  // A first pass finds the core cycle in which the slot's entry is released.
+  // A second pass from an edge a whole clock pattern later drops rst_dec_n
+  // between edges R - 3 and R - 2, so that its two-stage copy is first seen
+  // low at edge R.
+  task automatic reset_on_release(string name, slot_cfg_t cfg, bit on_ldpc);
+    slot_record    s;
+    probe_sample_t found;
+    probe_sample_t landed;
+    probe_sample_t seen;
+    longint        first_ps;
+    longint        origin_ps;
+    longint        edge_ps;
+    longint        origin_cycle;
+    longint        offset;
+    longint        target;
+    longint        pattern;
+    int            id;
+    int            errors_before;
+    string         held;
+    realtime       start;
+
+    errors_before = errors;
+    printed       = 0;
+    held    = on_ldpc ? "LDPC tiles in the corner turn" : "polar beats in flight";
+    pattern = clock_pattern_ps();
+    if (pattern > 100000000) begin
+      error($sformatf("the clocks repeat their phases only every %0d ps, too long to replay", pattern));
+      return;
+    end
+
+    // first pass
+    restart_at(now_ps() + 1000, first_ps, origin_cycle);
+    probe_releases.delete();
+    id    = add_legal({name, "_find"}, cfg);
+    start = $realtime;
+    while (release_after(origin_cycle).cycle < 0 && $realtime - start < 30000.0) @(posedge core_clock);
+    found = release_after(origin_cycle);
+    if (found.cycle < 0) begin
+      error($sformatf("%s: no slot entry released within 30 us", slots[id].label()));
+      return;
+    end
+    offset = found.cycle - origin_cycle;
+    note($sformatf("%s released %0d core cycles after the restart, entries valid %b, corner turn idle %0d, polar idle %0d",
+                   slots[id].label(), offset, found.entry_valid, found.turn_idle, found.polar_idle));
+    if (!traffic_held(found, on_ldpc)) error($sformatf("%s: no %s at its release", slots[id].label(), held));
+    drain(500.0);
+
+    // second pass
+    origin_ps = first_ps + pattern * ((now_ps() + 1000 - first_ps + pattern - 1) / pattern);
+    restart_at(origin_ps, edge_ps, origin_cycle);
+    if (edge_ps != origin_ps) error($sformatf("the second pass starts at %0d ps, not on the core edge at %0d ps", edge_ps, origin_ps));
+    probe_releases.delete();
+    probe_resets.delete();
+    probe_after_resets.delete();
+    id     = add_legal({name, "_reset"}, cfg);
+    s      = slots[id];
+    target = origin_cycle + offset;
+    do @(posedge core_clock); while (core_cycles < target - 3);
+    if (core_cycles != target - 3) error($sformatf("%s: core cycle %0d passed before the reset could be placed", s.label(), target - 3));
+    #((core_period_ps / 2) * 1ps);
+    hold_reset(RESET_DEC, rng.range(10, 60), 0, $sformatf("to be seen in core cycle %0d, %s", target, s.label()));
+
+    // the landing, from the design's own registers
+    landed     = release_after(origin_cycle);
+    seen.cycle = -1;
+    if (probe_resets.size() > 0) seen = probe_resets[0];
+    if (landed.cycle != target) begin
+      error($sformatf("%s: released in core cycle %0d on the second pass, %0d on the first", s.label(),
+                      landed.cycle - origin_cycle, offset));
+    end else if (seen.cycle != landed.cycle) begin
+      error($sformatf("%s: rst_dec_n first seen low in core cycle %0d, the release in %0d", s.label(),
+                      seen.cycle - origin_cycle, landed.cycle - origin_cycle));
+    end else begin
+      note($sformatf("rst_dec_n first seen in the release cycle %0d: entries valid %b, released %b, started %b", offset,
+                     seen.entry_valid, seen.release_entry, seen.started));
+      if (probe_after_resets.size() > 0) begin
+        note($sformatf("one edge later: discard %b, polar_drop %b", probe_after_resets[0].discard, probe_after_resets[0].polar_drop));
+      end
+      if (!traffic_held(seen, on_ldpc)) error($sformatf("%s: no %s at the reset", s.label(), held));
+    end
+    if (!s.seen[PORT_LDPC]) error($sformatf("%s: no beat had left before the reset, so the case is not the one planned", s.label()));
+
+    void'(add_legal({name, "_after"}, small_slot(random_c_init())));
+    drain(500.0);
+    case_result({"release ", name}, errors_before);
+  endtask
+
+  task automatic test_reset_release();
+    west_gap_percent    = 0;
+    ldpc_ready_percent  = 100;
+    polar_ready_percent = 100;
+    wait_core_cycles(4);
+    if (!probe_present) begin
+      error("reset_release times rst_dec_n from a release inside the design and needs the wrapper uci_demux_probe_tb");
+      return;
+    end
+    // HARQ-ACK leaves before the release in the second case, and no polar
+    // beat at all in the third
+    reset_on_release("ldpc", data_tail(random_c_init()), 1);
+    reset_on_release("polar", polar_tail_ack(random_c_init()), 0);
+    reset_on_release("polar_unsent", polar_tail(random_c_init()), 0);
+    void'(add_legal("final", small_slot(random_c_init())));
+    drain();
+  endtask
+
+  // ==========================================================================
   // back_to_back: equal configurations with different UCI payloads
   // ==========================================================================
 
@@ -539,6 +837,8 @@
       "reset_dmp":    test_reset(RESET_DMP);
       "reset_dec":    test_reset(RESET_DEC);
       "reset_core":   test_reset(RESET_CORE);
+      "reset_dec_polar": test_reset_dec_polar();
+      "reset_release":   test_reset_release();
       "back_to_back": test_back_to_back();
       "workload":     test_workload();
       "random":       test_random();

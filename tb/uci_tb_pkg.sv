@@ -24,6 +24,21 @@ package uci_tb_pkg;
   localparam int AMPLITUDE_SMALL = 15;
   localparam int AMPLITUDE_FULL  = 127;
 
+  // internal state of the design at one core edge, from the probe wrapper
+  typedef struct {
+    longint     cycle;          // core_cycles at the edge
+    logic [1:0] release_entry;  // entry_release
+    logic [1:0] entry_valid;
+    bit         reset_first;    // core_dec_reset_n first seen low
+    logic [1:0] started;        // started on either port, per entry
+    logic [1:0] discard;        // entry_discard
+    logic [1:0] polar_drop;
+    bit         turn_idle;
+    bit         polar_idle;
+    bit         drain_active;
+    int         polar_fill;     // polar FIFO entries seen by its write side
+  } probe_sample_t;
+
   // ==========================================================================
   // Random source
   // ==========================================================================

@@ -114,6 +114,28 @@ function automatic slot_cfg_t small_slot(bit [30:0] c_init);
 endfunction
 
 // ============================================================================
+// Slots whose last UCI field outlasts their reading
+// ============================================================================
+
+// QPSK on 4 PRBs gives 48 REs a symbol and 576 in all. CSI part 1 takes 500
+// of them and finishes in symbol 12, so its mother code (N = 1,024, 64 beats)
+// is still accumulating when the slot has been read out of the banks. Data
+// takes the 76 REs left, 10 LDPC beats.
+function automatic slot_cfg_t polar_tail(bit [30:0] c_init);
+  return make_cfg(2, 4, 14'h0804, c_init, 1, 0, 0, 0, 60, 1000, 0, 0);
+endfunction
+
+// The same with HARQ-ACK (N = 256) on symbols 3 to 5, which leaves first
+function automatic slot_cfg_t polar_tail_ack(bit [30:0] c_init);
+  return make_cfg(2, 4, 14'h0804, c_init, 1, 20, 200, 0, 60, 800, 0, 0);
+endfunction
+
+// Data alone, 864 REs at 256QAM in two code blocks (432 LDPC beats)
+function automatic slot_cfg_t data_tail(bit [30:0] c_init);
+  return make_cfg(8, 6, 14'h0804, c_init, 2, 0, 0, 0, 0, 0, 0, 0);
+endfunction
+
+// ============================================================================
 // Illegal configurations
 // ============================================================================
 
