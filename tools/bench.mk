@@ -23,7 +23,13 @@ BENCH_PERIOD_NS    = $(shell python3 -c 'import json; print(json.load(open("desi
 # Four states, zero delay: registers and memories start unknown, and the
 # kit's cell models run without their specify blocks
 BENCH_SIMULATOR = $(SIMULATION_TOOL) sim -nospecify --timescale 1ns/1ps --seed $(BENCH_SIM_SEED) \
-                  --threads $(BENCH_SIM_THREADS) -f $(BENCH_SIM_DIR)/files.f --top $(BENCH_TOP)
+                  --threads $(BENCH_SIM_THREADS) -f $(BENCH_SIM_DIR)/files.f
+
+# Directed runs that also sample the design's internal state: their own top
+# wraps the bench, on RTL only
+PROBE_BENCH_TOP  ?= uci_demux_probe_tb
+PROBE_BENCH_FILE ?= tb/uci_demux_probe_tb.sv
+PROBE_BENCH_RUNS ?= +test=reset_dec_polar +test=reset_release
 
 .PHONY: bench-sim bench-sim-one bench-sim-files
 
@@ -53,12 +59,13 @@ bench-sim-files:
 
 # A run passes on exit 0 with BENCH PASS as its last line and no BENCH FAIL,
 # since the bench reports its errors by count and not by exit status.
-# $$1 holds the run's plusargs, which also name its log.
+# $$1 holds the run's plusargs, which also name its log, and $$2 the top
+# with any file of its own.
 BENCH_SIM_RUN = run() { \
 	  name=$$(echo "$$1" | sed 's/^+//; s/ +/,/g'); \
 	  log=$(BENCH_SIM_DIR)/$$name.log; \
 	  run_start=$$(date +%s.%N); \
-	  $(BENCH_SIMULATOR) $$1 +period_ns=$(BENCH_PERIOD_NS) < /dev/null > $$log 2>&1; \
+	  $(BENCH_SIMULATOR) $${2:---top $(BENCH_TOP)} $$1 +period_ns=$(BENCH_PERIOD_NS) < /dev/null > $$log 2>&1; \
 	  status=$$?; \
 	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$run_start }"); \
 	  last=$$(grep -v '^[[:space:]]*$$' $$log | tail -n 1); \
@@ -80,14 +87,17 @@ bench-sim: bench-sim-files
 	while read -r plusargs; do \
 	  run "$$plusargs" || failed="$$failed $$plusargs"; \
 	done < $(BENCH_SIM_DIR)/runs.txt; \
-	echo "bench-sim: $$(wc -l < $(BENCH_SIM_DIR)/runs.txt) runs in $$(( $$(date +%s) - start )) s"; \
+	for plusargs in $(PROBE_BENCH_RUNS); do \
+	  run "$$plusargs" "$(PROBE_BENCH_FILE) --top $(PROBE_BENCH_TOP)" || failed="$$failed $$plusargs"; \
+	done; \
+	echo "bench-sim: $$(( $$(wc -l < $(BENCH_SIM_DIR)/runs.txt) + $(words $(PROBE_BENCH_RUNS)) )) runs in $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "bench-sim: failed:$$failed"; exit 1; fi; \
 	echo "bench-sim: all runs passed"
 
-# One run: make bench-sim-one TEST=name
+# One run: make bench-sim-one TEST=name, with PROBE=1 inside the wrapper
 bench-sim-one: bench-sim-files
 	@test -n "$(TEST)" || { echo "bench-sim-one: give TEST=name"; exit 1; }
-	@$(BENCH_SIM_RUN); run "+test=$(TEST)"
+	@$(BENCH_SIM_RUN); run "+test=$(TEST)" $(if $(PROBE),"$(PROBE_BENCH_FILE) --top $(PROBE_BENCH_TOP)")
 
 .DEFAULT_GOAL := $(bench_default_goal)
 
