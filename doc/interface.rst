@@ -498,8 +498,12 @@ Reset              Effect
                    full are not affected. The block then drops beats up to the
                    next beat 0.
 ``rst_dec_n``      Both output FIFOs are emptied. Every slot that has started on
-                   either east port is discarded and its banks are freed. Slots
-                   not yet started on either port continue.
+                   either east port is discarded and its banks are freed. A slot
+                   whose first beat was already in an output FIFO, or in the
+                   register ahead of it, is discarded too. A slot accepted at
+                   ``dmp_*`` but not started can also be discarded, from both
+                   ports, while a started slot ahead of it still has beats in
+                   the block. Slots not yet accepted continue.
 ``rst_core_n``     The core and all three FIFOs are emptied and every slot held
                    is lost. The block then drops beats up to the next beat 0.
 =================  ===============================================================

@@ -199,6 +199,58 @@ A slot started early can still fail a later check. It is then cut, and
 nothing leaves for it on either east port. The next slot starts at the first
 bank row past it.
 
+2.6  Discards
+=============
+
+A reset of the decoder side discards every slot that has started on either
+east port (section 7.2 of the Pipsissewa-UCIDM Port Interface). The core
+decides in the first CLK_CORE cycle in which its copy of ``rst_dec_n`` is
+low. From that cycle both output FIFOs refuse writes until the reset has
+released, so nothing of a discarded slot is written after the decision, and
+the reset empties what the FIFOs already hold.
+
+Inside the core a slot counts as started from the cycle in which its first
+beat is taken for an output FIFO on either port, and it keeps that state until
+its slot entry takes the next slot. A slot whose LDPC beats have all left
+before its first polar beat is therefore still discarded. A started slot still
+held in an entry has the entry's discard flag set, so both walkers drop it and
+the receive of its input stops if it is still being written. The flag is also
+set for an entry already released whose slot has started on the LDPC port and
+still has tiles in the corner turn. It is cleared when the walkers release the
+entry, unless it was set in the release cycle itself, and when the entry takes
+the next slot. A flag set in the release cycle stays until then, because the
+walkers have finished that slot while its tiles may still wait in the corner
+turn.
+
+The two output paths drop a discarded slot wherever its beats are. The rules
+for each path are given below.
+
+==========================  ================================================================
+Path                        Rule
+==========================  ================================================================
+Corner turn                 Every tile of an entry with its discard flag set is dropped:
+                            full tile buffers and the output register at once, and tiles
+                            still being gathered as they close. An abort beat of a cut
+                            slot in that entry is dropped with them.
+Polar rate recovery         Slots leave in order and are dropped by slot, not by entry,
+                            because a released entry can take the next slot while the path
+                            still holds the last one. The slot being sent is always dropped.
+                            A slot handed to the unit but not yet sent is dropped when it
+                            counts as started, or when its entry has since taken a newer
+                            slot, which means it was released. Every beat of a dropped
+                            slot still passes through accumulation, drain and the drain's
+                            output queue, and is taken at one beat per cycle without being
+                            written to the FIFO.
+==========================  ================================================================
+
+The UCI walker stops a dropped slot at its next field. The field being served
+completes, because its rows are all written, and is dropped as it drains. A
+slot handed to polar rate recovery while its entry's discard flag is set is
+dropped too. The unit's own field abort is not used, because it would also
+drop a field of the next slot that accumulates while a dropped field drains.
+The abort beat goes out on each port ahead of everything else, and the next
+slot follows it whole.
+
 ----------------------------------------------------------------------------
 3  Memories
 ----------------------------------------------------------------------------

@@ -414,19 +414,37 @@ module uci_demux
   logic [1:0] polar_tag_count;
   logic [1:0] started_any;
   logic       polar_take;
-  logic       polar_push;
   logic       begin_delayed;
-  logic       polar_entry;
-  logic       polar_beat_entry;
+  logic [1:0] ldpc_started_last;
+  logic [1:0] ldpc_begun;
+  logic       dec_reset_first;
+  logic [1:0] discard_raise;
+  logic [1:0] polar_tag_raise;
+  logic       polar_begin_drop;
+  logic       polar_slot_drop;
   logic [1:0] polar_drop;
   logic       polar_dropping;
 
-  // polar beats of a slot discarded by a decoder-side reset are dropped here
-  assign started_any      = ldpc_started | polar_started;
+  // A slot counts as started from its first beat on either port until its
+  // entry takes the next slot, so one whose LDPC beats have all left but
+  // whose polar beats have not begun is still discarded.
+  assign started_any     = ldpc_started | ldpc_begun | polar_started;
+  assign dec_reset_first = !core_dec_reset_n && !dec_reset_seen;
+  assign discard_raise   = (started_any & entry_valid) | (ldpc_started & ~entry_valid);
+
+  // Polar beats are dropped by slot, not by entry, because a released entry
+  // can take the next slot while the polar path still holds the last one. A
+  // tag whose entry has moved on belongs to a released slot, which is dropped.
+  for (genvar t = 0; t < 2; t++) begin : g_polar_tag
+    assign polar_tag_raise[t] = dec_reset_first
+                                && ((polar_tag_generation[t] != entry_generation[polar_tag_entry[t]])
+                                    || started_any[polar_tag_entry[t]]);
+  end
+
+  assign polar_begin_drop = entry_discard[polar_begin_entry]
+                            || (dec_reset_first && started_any[polar_begin_entry]);
   assign polar_take       = accum_valid && accum_ready;
-  assign polar_beat_entry = accum_start ? polar_tag_entry[0] : polar_entry;
-  assign polar_dropping   = polar_drop[polar_beat_entry];
-  assign polar_push       = polar_take && !polar_dropping;
+  assign polar_dropping   = accum_start ? polar_drop[0] : polar_slot_drop;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -440,23 +458,37 @@ module uci_demux
       polar_tag_generation <= 2'b00;
       polar_tag_count <= 2'd0;
       begin_delayed <= 1'b0;
-      polar_entry <= 1'b0;
+      ldpc_started_last <= 2'b00;
+      ldpc_begun <= 2'b00;
+      polar_slot_drop <= 1'b0;
       polar_drop <= 2'b00;
     end else begin
       dec_reset_seen <= !core_dec_reset_n;
       begin_delayed <= slot_begin;
+      ldpc_started_last <= ldpc_started;
+      for (int e = 0; e < 2; e++) begin
+        if (ldpc_started[e] && !ldpc_started_last[e]) begin
+          ldpc_begun[e] <= 1'b1;
+        end
+      end
 
       // Decoder-side reset: drop every slot started on either port. A slot
       // already released can still hold LDPC tiles in the corner turn, so
-      // its entry is dropped too while those tiles are there.
-      if (!core_dec_reset_n && !dec_reset_seen) begin
-        entry_discard <= entry_discard | (started_any & entry_valid) | (ldpc_started & ~entry_valid);
-        polar_drop <= polar_drop | (started_any & entry_valid);
+      // its entry is dropped too while those tiles are there. The polar
+      // slot being sent has started, so the rest of it is dropped.
+      if (dec_reset_first) begin
+        entry_discard <= entry_discard | discard_raise;
+        polar_slot_drop <= 1'b1;
         ldpc_abort_due <= 1'b1;
         polar_abort_due <= 1'b1;
       end
+      polar_drop <= polar_drop | polar_tag_raise;
+
+      // A release ends the discard of a slot that the walkers have dropped,
+      // but one raised in the release cycle stays until the entry is reused,
+      // because the corner turn may still hold the slot's tiles.
       for (int e = 0; e < 2; e++) begin
-        if (entry_release[e]) begin
+        if (entry_release[e] && !(dec_reset_first && discard_raise[e])) begin
           entry_discard[e] <= 1'b0;
         end
       end
@@ -465,12 +497,12 @@ module uci_demux
       // slot, so a late first beat of an older slot marks nothing.
       if (begin_delayed) begin
         polar_started[write_entry] <= 1'b0;
-        polar_drop[write_entry] <= 1'b0;
+        ldpc_begun[write_entry] <= 1'b0;
         entry_discard[write_entry] <= 1'b0;
         entry_generation[write_entry] <= !entry_generation[write_entry];
       end
       if (polar_take && accum_start) begin
-        polar_entry <= polar_tag_entry[0];
+        polar_slot_drop <= polar_drop[0] || polar_tag_raise[0];
         if (polar_tag_generation[0] == entry_generation[polar_tag_entry[0]]) begin
           polar_started[polar_tag_entry[0]] <= 1'b1;
         end
@@ -479,22 +511,27 @@ module uci_demux
         2'b10: begin
           polar_tag_entry[polar_tag_count[0]] <= polar_begin_entry;
           polar_tag_generation[polar_tag_count[0]] <= entry_generation[polar_begin_entry];
+          polar_drop[polar_tag_count[0]] <= polar_begin_drop;
           polar_tag_count <= polar_tag_count + 2'd1;
         end
         2'b01: begin
           polar_tag_entry[0] <= polar_tag_entry[1];
           polar_tag_generation[0] <= polar_tag_generation[1];
+          polar_drop[0] <= polar_drop[1] || polar_tag_raise[1];
           polar_tag_count <= polar_tag_count - 2'd1;
         end
         2'b11: begin
           if (polar_tag_count == 2'd1) begin
             polar_tag_entry[0] <= polar_begin_entry;
             polar_tag_generation[0] <= entry_generation[polar_begin_entry];
+            polar_drop[0] <= polar_begin_drop;
           end else begin
             polar_tag_entry[0] <= polar_tag_entry[1];
             polar_tag_generation[0] <= polar_tag_generation[1];
+            polar_drop[0] <= polar_drop[1] || polar_tag_raise[1];
             polar_tag_entry[1] <= polar_begin_entry;
             polar_tag_generation[1] <= entry_generation[polar_begin_entry];
+            polar_drop[1] <= polar_begin_drop;
           end
         end
         default: begin
@@ -513,8 +550,7 @@ module uci_demux
   end
 
   assign receive_abort = !core_dmp_reset_n
-                         || (writing && !core_dec_reset_n && !dec_reset_seen && started_any[write_entry]
-                             && entry_valid[write_entry]);
+                         || (writing && dec_reset_first && started_any[write_entry] && entry_valid[write_entry]);
 
   // --------------------------------------------------------------------------
   // Output FIFOs
