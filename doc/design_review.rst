@@ -10,7 +10,8 @@ Pipsissewa-UCIDM Design Review
 The plan, which is now the Pipsissewa-UCIDM Specification, was reviewed
 against the requirements before design work, by reviewers who took no part in
 it and worked concrete cases through it. Rows DR-1 to DR-10 come from that
-review. Rows DR-11 to DR-16 come from a second reading of the corrected plan.
+review. Rows DR-11 to DR-16 come from a second reading of the corrected plan, and
+rows DR-17 and DR-18 from directed runs written after the RTL freeze.
 Every finding below held for the plan, and the specification and the
 Pipsissewa-UCIDM Port Interface have been corrected for each. A row stays open
 until the test or run named in it exists and passes.
@@ -18,7 +19,8 @@ until the test or run named in it exists and passes.
 The status column names the test or run that now covers each row. The
 testbench runs are those of section 11 of the Pipsissewa-UCIDM
 Specification, and every one named below passes in the sign-off command's
-bench check.
+bench check, except reset_dec_polar and reset_release, which the project's
+own bench runs carry (DR-17 and DR-18).
 
 ----------------------------------------------------------------------------
 1  Findings
@@ -225,6 +227,38 @@ and status.
      - Each reset while the two ports carry different slots, with the
        scoreboard checking every slot complete or aborted on each port.
      - Passes in runs reset_dec and reset_dmp.
+   * - DR-17
+     - ``rst_dec_n`` while polar beats of a slot whose entry is already
+       released are still in polar rate recovery, once mid-drain of the
+       accumulation buffers and once with beats waiting in the polar output
+       FIFO. The drop was kept per entry and masked by the entry's valid
+       flag, so the rest of the mother code left after the abort beat.
+     - high
+     - Polar beats are dropped by slot: a drop bit on each queued polar tag
+       and one for the slot being sent (Specification section 2.6).
+     - Run reset_dec_polar, which proves at the ports that the state was
+       reached and checks that nothing of the slot follows its abort beat
+       and that the next slot comes out whole.
+     - Passes in run reset_dec_polar (seeds 1 to 6) in the project's bench
+       runs (``make bench-sim``). The sign-off configuration lists it as an
+       extra bench, but the bench check's items name only the twelve runs of
+       the bench. It failed with 102 errors before the fix.
+   * - DR-18
+     - A slot entry released in exactly the CLK_CORE cycle in which the core
+       first sees ``rst_dec_n``. The release cleared the discard raised in
+       that cycle, so corner turn tiles left after the abort beat. A slot
+       whose LDPC beats had all left but whose polar field had not begun was
+       not discarded at all.
+     - high
+     - A release clears only a discard raised earlier. A slot counts as
+       started from its first beat on either port until its entry is reused.
+     - Run reset_release at both east ports and for a slot whose polar field
+       has not begun. A wrapper samples the core's state on RTL and fails the
+       run if the reset's first cycle drifts off the release cycle.
+     - Passes in run reset_release (seeds 1 to 6) in the project's bench
+       runs (``make bench-sim``). The sign-off command's bench may not reach
+       inside the design, so it does not run it. It failed with 5 errors
+       before the fix.
 
 ----------------------------------------------------------------------------
 2  Open points

@@ -843,7 +843,10 @@ about 590 flops and the CLK_DEC domain one of 404. CLK_CORE takes the other
 The self-checking testbench is written from the Pipsissewa-UCIDM Port
 Interface, with a reference model of the slot, and compares every east beat
 with the model. Its runs are listed below. The sign-off command's bench check
-runs all twelve, and all of them pass there.
+runs the first twelve, and all of them pass there. The sign-off configuration
+also lists reset_dec_polar as an extra bench. reset_release samples the core's
+state through a wrapper, which the sign-off bench may not do, so it runs only
+in the project's own bench runs.
 
 ================  ================================================================
 Run               Checks
@@ -867,6 +870,11 @@ back_to_back      equal configurations with different UCI payloads, so no stale 
 workload          the sustained run of section 5.4, slot figure and input stall
 random            legal configurations drawn at random, with random gaps and
                   back-pressure
+reset_dec_polar   ``rst_dec_n`` while polar beats of a released slot are in the
+                  drain, and while they wait behind the polar output FIFO
+reset_release     ``rst_dec_n`` whose first core cycle is the release cycle of a
+                  slot entry, for LDPC tiles, polar beats and a polar field not
+                  begun, with the alignment asserted
 ================  ================================================================
 
 Assertions in the testbench hold every port closed under its resets. The
@@ -892,7 +900,7 @@ The project's own checks add a four-state simulation that no control output
 is unknown after reset, on the RTL and on the synthesized netlist, and a scan
 shift simulation through every chain.
 
-The twelve runs also pass in the four-state simulator, with registers and
-memories starting unknown (``make bench-sim``, about 15 s). The bank model
+All fourteen runs also pass in the four-state simulator, with registers and
+memories starting unknown (``make bench-sim``, about 20 s). The bank model
 there is a copy of the kit's with its write corrected, because the kit's
 model ORs the write data into the stored word.

@@ -28,6 +28,19 @@ name = "scan_shift"
 sdc  = ["constraints/uci_demux.scan_shift.sdc"]
 
 # ============================================================================
+# Directed runs beyond the bench's twelve
+# ============================================================================
+
+# Decoder-side reset while polar beats of a released slot are in the drain
+# and behind the polar output FIFO, proved at the ports
+[[extra_bench]]
+top       = "uci_demux_tb"
+files     = ["tb/uci_model_pkg.sv", "tb/uci_tb_pkg.sv", "tb/uci_demux_tb.sv"]
+inc       = ["."]
+timescale = "1ns/1ps"
+plusargs  = ["+test=reset_dec_polar"]
+
+# ============================================================================
 # Macros
 # ============================================================================
 
