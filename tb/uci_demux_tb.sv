@@ -741,6 +741,27 @@ module uci_demux_tb;
     endcase
   endtask
 
+  // A reset changes in the nonblocking region, after every process woken by a
+  // clock edge at the same instant has run. The design and the port checks
+  // then both see the level from before that edge, and a transfer on it
+  // counts as completed before the reset.
+  task automatic drive_reset(int which, logic level);
+    case (which)
+      RESET_CORE: begin
+        rst_core_n <= level;
+        wait (rst_core_n === level);
+      end
+      RESET_DMP: begin
+        rst_dmp_n <= level;
+        wait (rst_dmp_n === level);
+      end
+      default: begin
+        rst_dec_n <= level;
+        wait (rst_dec_n === level);
+      end
+    endcase
+  endtask
+
   // Pulses one reset at a random phase of a chosen clock, or just before its edge.
   // abandon: the demapper drops the rest of the slot it is sending.
   task automatic pulse_reset(int which, int phase_clock, bit just_before, int length_ns, bit abandon);
@@ -763,21 +784,13 @@ module uci_demux_tb;
     east_force_ready = 1'b1;
     note($sformatf("%s asserted (%s), %0d west beats accepted so far", reset_name(which), where, west_accepted));
     if (which == RESET_DMP && abandon) west_abandon();
+    drive_reset(which, 1'b0);
     classify_at_assert(which);
-    case (which)
-      RESET_CORE: rst_core_n = 1'b0;
-      RESET_DMP:  rst_dmp_n  = 1'b0;
-      default:    rst_dec_n  = 1'b0;
-    endcase
 
     #(length_ns * 1ns);
     #(rng.range(1, 999) * 1ps);
     classify_at_release(which);
-    case (which)
-      RESET_CORE: rst_core_n = 1'b1;
-      RESET_DMP:  rst_dmp_n  = 1'b1;
-      default:    rst_dec_n  = 1'b1;
-    endcase
+    drive_reset(which, 1'b1);
     note($sformatf("%s released", reset_name(which)));
     resets_done++;
 
@@ -1055,15 +1068,15 @@ module uci_demux_tb;
     fork
       begin
         #(core_release * 1ps);
-        rst_core_n = 1'b1;
+        drive_reset(RESET_CORE, 1'b1);
       end
       begin
         #(dmp_release * 1ps);
-        rst_dmp_n = 1'b1;
+        drive_reset(RESET_DMP, 1'b1);
       end
       begin
         #(dec_release * 1ps);
-        rst_dec_n = 1'b1;
+        drive_reset(RESET_DEC, 1'b1);
       end
     join
     classify_at_release(RESET_CORE);

@@ -40,17 +40,17 @@
     east_force_ready = 1'b1;
     @(negedge scan_clk);
     classify_at_assert(RESET_CORE);
-    rst_core_n = 1'b0;
-    rst_dmp_n  = 1'b0;
-    rst_dec_n  = 1'b0;
+    drive_reset(RESET_CORE, 1'b0);
+    drive_reset(RESET_DMP, 1'b0);
+    drive_reset(RESET_DEC, 1'b0);
     #(50ns);
     scan_mode = 1'b1;
     note("scan_mode raised under reset");
     repeat (16) @(negedge scan_clk);
     classify_at_release(RESET_CORE);
-    rst_core_n = 1'b1;
-    rst_dmp_n  = 1'b1;
-    rst_dec_n  = 1'b1;
+    drive_reset(RESET_CORE, 1'b1);
+    drive_reset(RESET_DMP, 1'b1);
+    drive_reset(RESET_DEC, 1'b1);
     resets_done++;
     repeat (8) @(posedge scan_clk);
     east_force_ready = 1'b0;
@@ -357,7 +357,44 @@
     end
     void'(add_legal("final", small_slot(random_c_init())));
     drain();
+    if (which == RESET_DEC) polar_before_ldpc();
     if (resets_done < 3) error("fewer resets than planned");
+  endtask
+
+  // A slot that starts on the polar port while the LDPC port still holds the
+  // slot before it, so that only its polar start marks it as started.
+  task automatic polar_before_ldpc();
+    slot_record held;
+    slot_record early;
+    realtime    start;
+    int         length;
+
+    ldpc_ready_percent  = 100;
+    polar_ready_percent = 100;
+    held  = slots[add_legal("held_ldpc", moderate_data(random_c_init()))];
+    early = slots[add_legal("polar_first", small_slot(random_c_init()))];
+
+    // stop the LDPC decoder inside the first slot
+    while (!held.seen[PORT_LDPC]) @(posedge dec_clock);
+    ldpc_hold = 1;
+    start = $realtime;
+    while (!early.seen[PORT_POLAR] && $realtime - start < 20000.0) @(posedge dec_clock);
+
+    // the state must be there at the reset, or the case proves nothing
+    if (!early.seen[PORT_POLAR] || early.seen[PORT_LDPC] || held.done[PORT_LDPC]) begin
+      error($sformatf("%s: the reset found no slot started on polar alone behind %s (polar %0d beats, ldpc %0d beats, ldpc of %s done %0d)",
+                      early.label(), held.label(), early.beats_received[PORT_POLAR], early.beats_received[PORT_LDPC],
+                      held.label(), held.done[PORT_LDPC]));
+    end
+    note($sformatf("%s: %0d polar beats out, none on ldpc, where %s has sent %0d of %0d beats",
+                   early.label(), early.beats_received[PORT_POLAR], held.label(), held.ldpc_next, held.ldpc_expect.size()));
+    length = rng.range(10, 60);
+    pulse_reset(RESET_DEC, rng.below(3), 0, length, 0);
+    ldpc_hold = 0;
+    void'(add_legal("after_polar_first", small_slot(random_c_init())));
+    drain(500.0);
+
+    if (early.seen[PORT_LDPC]) error($sformatf("%s: started on polar before the reset, then sent on ldpc after it", early.label()));
   endtask
 
   // ==========================================================================
@@ -523,16 +560,16 @@
     east_force_ready = 1'b1;
     #(100ps);
     classify_at_assert(RESET_CORE);
-    rst_core_n = 1'b0;
-    rst_dmp_n  = 1'b0;
-    rst_dec_n  = 1'b0;
+    drive_reset(RESET_CORE, 1'b0);
+    drive_reset(RESET_DMP, 1'b0);
+    drive_reset(RESET_DEC, 1'b0);
     #(100ns);
     classify_at_release(RESET_CORE);
-    rst_dmp_n = 1'b1;
+    drive_reset(RESET_DMP, 1'b1);
     #(300ps);
-    rst_dec_n = 1'b1;
+    drive_reset(RESET_DEC, 1'b1);
     #(300ps);
-    rst_core_n = 1'b1;
+    drive_reset(RESET_CORE, 1'b1);
     resets_done++;
     note($sformatf("every reset released, restart from the core edge at %0d ps", edge_ps));
     #(200ns);
