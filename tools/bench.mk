@@ -11,6 +11,8 @@ bench_default_goal := $(.DEFAULT_GOAL)
 SIMULATION_TOOL   ?= poppy
 BENCH_SIM_DIR     := $(BUILD)/bench_sim
 BENCH_SIM_SEED    ?= 1
+# The bench draws from +seed=N when given, else from the run's name
+BENCH_SEED        ?=
 BENCH_SIM_THREADS ?= 4
 BENCH_SIM_KIT     := $(FLOW_HOME)/platforms/asap7/verilog
 BENCH_SIM_BANK    ?= $(BENCH_SIM_DIR)/fakeram_256x128.v
@@ -23,7 +25,8 @@ BENCH_PERIOD_NS    = $(shell python3 -c 'import json; print(json.load(open("desi
 # Four states, zero delay: registers and memories start unknown, and the
 # kit's cell models run without their specify blocks
 BENCH_SIMULATOR = $(SIMULATION_TOOL) sim -nospecify --timescale 1ns/1ps --seed $(BENCH_SIM_SEED) \
-                  --threads $(BENCH_SIM_THREADS) -f $(BENCH_SIM_DIR)/files.f
+                  --threads $(BENCH_SIM_THREADS) -f $(BENCH_SIM_DIR)/files.f \
+                  $(if $(BENCH_SEED),+seed=$(BENCH_SEED))
 
 # Directed runs that also sample the design's internal state: their own top
 # wraps the bench, on RTL only
