@@ -74,6 +74,7 @@ set_propagated_clock [all_clocks]
 # shift stage builds its tree.
 strip_port_net $scan_clock_port
 [[$block findBTerm $scan_clock_port] getNet] setDoNotTouch 1
+hold_clock_cells 1
 estimate_parasitics -placement
 
 # ============================================================================
@@ -81,12 +82,12 @@ estimate_parasitics -placement
 # ============================================================================
 
 # Mean arrival at the registers of each clock
-proc mean_register_arrival {clock} {
+proc mean_register_arrival {clock {property arrival_max_rise}} {
     set total 0.0
     set count 0
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
         if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        set total [expr {$total + [get_property $pin $property]}]
         incr count
     }
     return [expr {$total / $count}]
@@ -119,6 +120,147 @@ proc tree_taps {root} {
     return $taps
 }
 
+# ============================================================================
+# Leaf buffers of register groups planned at the mean
+# ============================================================================
+
+# The fetch registers are planned at the mean arrival, but some of their leaf
+# buffers have come out 15 to 25 ps late. Each such leaf buffer is moved to
+# the net of the ungated tree that brings its registers nearest the mean, and
+# early ones get delay cells ahead.
+proc gated_leaves {inst output} {
+    set leaves {}
+    set queue  [list [[$inst findITerm $output] getNet]]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load   [$iterm getInst]
+            set master [$load getMaster]
+            if {[string match BUF* [$master getName]]} {
+                lappend queue [[$load findITerm Y] getNet]
+            } elseif {[$master isSequential]} {
+                lappend leaves [get_pins [string map {\\ ""} [$load getName]]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $leaves
+}
+
+# Worst weighted miss of a group of clock pins at SS (late arrivals) and FF
+# (early arrivals, with both corners loaded). Lateness costs three times as
+# much, since delay cells can mend an early pin but not a late one.
+proc offset_error {pins target target_fast} {
+    global clock_tap_step
+    set worst 0.0
+    foreach pin $pins {
+        foreach property {arrival_max_rise arrival_min_rise} goal [list $target $target_fast] {
+            set miss [expr {[get_property $pin $property] - $goal + $clock_tap_step / 2.0}]
+            set miss [expr {$miss > 0 ? 3 * $miss : -$miss}]
+            if {$miss > $worst} { set worst $miss }
+        }
+    }
+    return $worst
+}
+
+proc mean_of {pins} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+    return [expr {$total / [llength $pins]}]
+}
+
+set reference      [mean_register_arrival CLK_CORE]
+set reference_fast [mean_register_arrival CLK_CORE arrival_min_rise]
+set taps      [tree_taps [$block findNet $macro_clock_port]]
+set tap_nets  [lmap tap $taps {lindex $tap 0}]
+set movable   {}
+foreach entry $clock_offsets {
+    lassign $entry group pattern offset
+    if {[string match */$macro_clock_pin $pattern] || $offset != 0} continue
+    foreach pin [all_registers -clock CLK_CORE -edge_triggered -clock_pins] {
+        if {![string match $pattern [get_full_name $pin]]} continue
+        set output [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        set driver [$block findInst [get_full_name [get_cells -of_objects $output]]]
+        if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} { dict set movable $driver {A Y} }
+    }
+}
+# A moved branch may not hang on another one that moves
+set moving {}
+dict for {inst pins} $movable {
+    dict set moving [[$inst findITerm [lindex $pins 1]] getNet] 1
+}
+set gates     {}
+dict for {inst pins} $movable {
+    lassign $pins input_pin output_pin
+    set input [$inst findITerm $input_pin]
+    if {[lsearch -exact $tap_nets [$input getNet]] < 0} continue
+    set leaves [gated_leaves $inst $output_pin]
+    if {![llength $leaves]} continue
+    set name    [string map {\\ ""} [$inst getName]]
+    set arrival [get_property [get_pins $name/$input_pin] arrival_max_rise]
+    set target  [expr {$arrival - ([mean_of $leaves] - $reference)}]
+    lassign [$input getAvgXY] found x y
+    set x [expr {double($x) / $dbu}]
+    set y [expr {double($y) / $dbu}]
+    set guesses {}
+    set early   0
+    for {set reach $clock_tap_radius} {([llength $guesses] < $clock_tap_tries || $early < $clock_tap_early) && $reach < 1000} {set reach [expr {2 * $reach}]} {
+        set guesses [list [list 0.0 [$input getNet]]]
+        set early   0
+        foreach candidate $taps {
+            lassign $candidate net tap_x tap_y tap_arrival
+            if {[dict exists $moving $net]} continue
+            set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+            if {$distance > $reach} continue
+            set estimate [expr {$tap_arrival + $distance * $clock_wire_delay - $target}]
+            if {$estimate <= 0} { incr early }
+            lappend guesses [list [expr {abs($estimate)}] $net]
+        }
+    }
+    set guesses [lrange [lsort -real -index 0 $guesses] 0 [expr {$clock_tap_tries - 1}]]
+    dict set gates $inst [dict create leaves $leaves guesses $guesses best [$input getNet] error 1e9 input $input_pin]
+}
+
+# Branches are tried one at a time, since branches tried together pile
+# their loads on the same nets and time each other wrongly
+dict for {inst entry} $gates {
+    set input [$inst findITerm [dict get $entry input]]
+    foreach guess [dict get $entry guesses] {
+        $input disconnect
+        $input connect [lindex $guess 1]
+        estimate_parasitics -placement
+        set error [offset_error [dict get $entry leaves] $reference $reference_fast]
+        if {$error < [dict get $gates $inst error]} {
+            dict set gates $inst best [lindex $guess 1]
+            dict set gates $inst error $error
+        }
+    }
+    $input disconnect
+    $input connect [dict get $gates $inst best]
+}
+
+for {set round 0} {$round < $clock_tap_delay_cells} {incr round} {
+    estimate_parasitics -placement
+    set added 0
+    dict for {inst entry} $gates {
+        if {[mean_of [dict get $entry leaves]] - $reference > -$clock_tap_step / 2.0} continue
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins [string map {\\ ""} [$inst getName]]/[dict get $entry input]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name clock_gate_delay -net_name clock_gate_delay_net
+        incr added
+    }
+    if {!$added} break
+    detailed_placement
+}
+
+estimate_parasitics -placement
+dict for {inst entry} $gates {
+    puts [format "clock branch: %-46s %4d registers  %+6.1f ps from the mean" [$inst getName] \
+              [llength [dict get $entry leaves]] [expr {[mean_of [dict get $entry leaves]] - $reference}]]
+}
+
 proc pin_arrival {inst} {
     global macro_clock_pin
     set name [string map {\\ ""} [$inst getName]]
@@ -129,7 +271,8 @@ proc pin_arrival {inst} {
 # the ungated tree that brings it closest to the registers' mean arrival plus
 # its planned offset. The likeliest taps are each tried and timed.
 set db        [ord::get_db]
-set reference [mean_register_arrival CLK_CORE]
+set reference      [mean_register_arrival CLK_CORE]
+set reference_fast [mean_register_arrival CLK_CORE arrival_min_rise]
 set taps      [tree_taps [$block findNet $macro_clock_port]]
 set index     0
 set chosen    {}
@@ -153,7 +296,8 @@ estimate_parasitics -placement
 set ranked {}
 dict for {inst buffer} $chosen {
     set name   [string map {\\ ""} [$inst getName]]
-    set target [expr {$reference + [planned_offset $name/$macro_clock_pin]}]
+    set target      [expr {$reference + [planned_offset $name/$macro_clock_pin]}]
+    set target_fast [expr {$reference_fast + [planned_offset $name/$macro_clock_pin]}]
     lassign [$buffer getLocation] x y
     set x [expr {double($x) / $dbu}]
     set y [expr {double($y) / $dbu}]
@@ -176,7 +320,7 @@ dict for {inst buffer} $chosen {
     }
     if {![llength $guesses]} { utl::error FLOW 21 "no clock tap for $name" }
     set guesses [lrange [lsort -real -index 0 $guesses] 0 [expr {$clock_tap_tries - 1}]]
-    dict set ranked $inst [dict create target $target guesses $guesses best "" error 1e9]
+    dict set ranked $inst [dict create target $target target_fast $target_fast guesses $guesses best "" error 1e9]
 }
 
 # Every SRAM tries its next guess in each round, then all are timed at once
@@ -192,9 +336,9 @@ for {set try 0} {$try < $clock_tap_tries} {incr try} {
     dict for {inst entry} $ranked {
         set guess [lindex [dict get $entry guesses] $try]
         if {$guess eq ""} continue
-        # Early taps are preferred, since delay cells can make up the rest
-        set lateness [expr {[pin_arrival $inst] - [dict get $entry target] + $clock_tap_step / 2.0}]
-        set error [expr {$lateness > 0 ? 3 * $lateness : -$lateness}]
+        set name  [string map {\\ ""} [$inst getName]]
+        set error [offset_error [get_pins $name/$macro_clock_pin] [dict get $entry target] \
+                       [dict get $entry target_fast]]
         if {$error < [dict get $entry error]} {
             dict set ranked $inst best [lindex $guess 1]
             dict set ranked $inst error $error

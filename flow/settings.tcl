@@ -86,7 +86,7 @@ set cut_pitch_thin        {0.08 0.08}
 # edge at x = 2.160 um, 0.048 um past such a multiple, to the strap's centre.
 set strap_m7_width        0.032
 set strap_m7_spacing      0.032
-set strap_m7_pitch        2.304
+set strap_m7_pitch        1.152
 set strap_m7_offset       1.120
 set m8_resistance         8.4e-3
 set m9_resistance         8.9e-3

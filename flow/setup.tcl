@@ -215,6 +215,29 @@ proc port_loads {port} {
 
 # Puts every load of a port back on the port's own net and removes the
 # buffers and inverters between, with their output nets.
+# Clock muxes and gates named in the RTL, with the tree builder's copies.
+# The timing repairs swap the threshold voltage of every cell they time,
+# these included: a low-leakage CLK_CORE mux once put 40 ps on every sink.
+# They are held at the fast flavour, and out of the repairs, while on is 1.
+proc hold_clock_cells {on} {
+    set db [ord::get_db]
+    set held 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name   [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(AO22|ICG)x\d+\w*_ASAP7_75t_[A-Z]+$} $master]} continue
+        if {![regexp {clock.u_mux$|clock_u_mux$|u_icg$} $name]} continue
+        $inst setDoNotTouch 0
+        if {$on} {
+            set fast [regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_SL]
+            if {$fast ne $master} { $inst swapMaster [$db findMaster $fast] }
+            $inst setDoNotTouch 1
+        }
+        incr held
+    }
+    puts "clock cells: $held [expr {$on ? "held" : "released"}]"
+}
+
 proc strip_port_net {port} {
     set root [[[ord::get_db_block] findBTerm $port] getNet]
     lassign [port_loads $port] loads cells

@@ -90,6 +90,7 @@ proc scan_clock_cell {name x y} {
 # scan_clk as bare wire to every copy; it is rebuilt here in this mode
 set scan_clock_net [[$block findBTerm $scan_clock_port] getNet]
 $scan_clock_net setDoNotTouch 0
+hold_clock_cells 0
 set loads [strip_port_net $scan_clock_port]
 
 # Copies grouped by the functional clock port behind their other inputs
@@ -168,6 +169,7 @@ global_connect
 # The tree stays as built through the repairs of both modes
 lassign [port_loads $scan_clock_port] loads cells
 $scan_clock_net setDoNotTouch 1
+hold_clock_cells 1
 foreach inst $cells {
     $inst setDoNotTouch 1
     foreach iterm [$inst getITerms] {
