@@ -145,6 +145,7 @@ set clock_tap_delay_cells 5
 set scan_clock_port       scan_clk
 set scan_clock_buffer     BUFx12_ASAP7_75t_SL
 set scan_clock_rounds     12
+set scan_clock_reach      30
 
 # ============================================================================
 # Repair and routing

@@ -107,8 +107,8 @@ foreach load $loads {
 
 # Root at the port, a buffer at the middle of each domain's copies, a tap
 # beside each copy, so that every copy sees the same depth of cells
-lassign [[$block findBTerm $scan_clock_port] getFirstPinLocation] found x y
-set root [scan_clock_cell scan_clock_root $x $y]
+lassign [[$block findBTerm $scan_clock_port] getFirstPinLocation] found root_x root_y
+set root [scan_clock_cell scan_clock_root $root_x $root_y]
 [$root findITerm A] connect $scan_clock_net
 set taps {}
 dict for {domain members} $domains {
@@ -120,8 +120,23 @@ dict for {domain members} $domains {
         incr sum_y $y
     }
     set count [llength $members]
-    set branch [scan_clock_cell scan_clock_$domain [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-    [$branch findITerm A] connect [[$root findITerm Y] getNet]
+    set branch_x [expr {$sum_x / $count}]
+    set branch_y [expr {$sum_y / $count}]
+
+    # Relays along the way to a far domain, so that no wire of the tree is
+    # longer than the reach; one root driving them all broke the slew limit
+    set feed   [[$root findITerm Y] getNet]
+    set length [expr {abs($branch_x - $root_x) + abs($branch_y - $root_y)}]
+    set hops   [expr {int($length / ($scan_clock_reach * $dbu))}]
+    for {set hop 1} {$hop <= $hops} {incr hop} {
+        set relay [scan_clock_cell scan_clock_${domain}_relay_$hop \
+                       [expr {$root_x + ($branch_x - $root_x) * $hop / ($hops + 1)}] \
+                       [expr {$root_y + ($branch_y - $root_y) * $hop / ($hops + 1)}]]
+        [$relay findITerm A] connect $feed
+        set feed [[$relay findITerm Y] getNet]
+    }
+    set branch [scan_clock_cell scan_clock_$domain $branch_x $branch_y]
+    [$branch findITerm A] connect $feed
     foreach load $members {
         lassign [$load getAvgXY] found x y
         set tap [scan_clock_cell scan_clock_tap_[llength $taps] $x $y]
