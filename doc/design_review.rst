@@ -271,16 +271,14 @@ its ends. A lockup latch (DLLx1, transparent while its clock is low) is
 placed at the entry and the exit of every segment, clocked and placed with
 the flop that launches into it. The fetch registers are the only group of
 flops, so no order of segments by arrival arises. The placement of the
-current RTL has one segment of 512 flops in a CLK_CORE chain of 838 flops
-and 2 latches, and the longest chain holds 841 flops. The layout check
-follows every chain through the latches, and the scan shift simulation
-passes through all 32 chains of the routed netlist. The whole sign-off run
-of the frozen layout (Layouts of the Frozen RTL, section 3) timed the latch
-links with positive shift hold at every corner, but 11 to 13 other
-endpoints missed shift hold by up to 24.8 ps, in the CLK_DEC domain, whose
-SCAN_CLK leaves spread by 0.19 ns. The shift stage placed 1,181 hold cells.
-The flow now mends the misses on the routed wires; the row stays open until
-a whole run passes shift hold.
+final layout (Closure of the Frozen RTL, section 6) has one segment of 512
+flops in a CLK_CORE chain of 839 flops and 2 latches, and the longest chain
+holds 841 flops. The layout check follows every chain through the latches,
+and the scan shift simulation passes through all 32 chains of the routed
+netlist. The shift stage now builds a balanced tree for SCAN_CLK, and the
+sign-off slack check of the final layout passes shift hold at every corner
+(+8.9 ps at FF), but the whole sign-off run of that layout has not yet
+completed. The row stays open until it has.
 
 Three rows pass with a part of their cover still missing. DR-3 has no
 assertion on the count of contributions per position, DR-15 has no case with

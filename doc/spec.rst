@@ -536,20 +536,24 @@ most 80 ps outside the planned offsets. CLK_CORE is planned at 330 ps with
 its far corners as the critical sinks, and CLK_DEC at 300 ps at the east port
 flops.
 
-The clock tree of the run record "Clock tree insertion and bank offsets"
-achieves the insertion delays below, on extracted wires without OCV.
+The final layout (Closure of the Frozen RTL, section 7) achieves the
+insertion delays below, on extracted wires without OCV.
 
 ============  ============  ============
 Clock         SS            FF
 ============  ============  ============
-CLK_CORE      322.6 ps      219.8 ps
-CLK_DMP       161.9 ps      not recorded
-CLK_DEC       203.8 ps      not recorded
+CLK_CORE      309.8 ps      212.6 ps
+CLK_DMP       201.2 ps      139.7 ps
+CLK_DEC       215.1 ps      145.4 ps
 ============  ============  ============
 
 The clock stage replaces the RTL's small clock gates and clock muxes with
 stronger cells of the same function before the tree is built, because their
-branches were the deepest and set the insertion delay.
+branches were the deepest and set the insertion delay. It then holds them at
+SLVT and out of the timing repairs, which would otherwise swap them to slower
+cells. In ``scan_shift``, SCAN_CLK reaches the clock muxes through a tree of
+its own, built by the shift stage and balanced at FF, and the functional
+repairs leave the ``scan_clk`` net alone.
 
 6.2  Resets
 ===========
@@ -762,7 +766,10 @@ by query.
 
 The grid uses M1 and M2 rails on the cell rows, M5 and M6 straps (M5 also over
 the macros, to reach their M4 pins) and an M8 and M9 mesh fed from the SoC's
-bumps. The static drop is at most 3 % per rail, 18.9 mV of 0.63 V on VDD and
+bumps. M6 and M8 both run east-west and meet through M7 straps one track
+wide, placed on the block's own M7 tracks as a VDD and VSS pair every
+1.152 um, so that no supply shape lies on a track reserved for the SoC bus.
+The static drop is at most 3 % per rail, 18.9 mV of 0.63 V on VDD and
 on VSS each, measured from the M9 pins of the block. The block is flat, so the
 whole budget is its own, and the SoC grid above M9 takes a separate share at
 the top level.
@@ -799,7 +806,7 @@ straps 1.6 um wide at a pitch of 21.6 um.
 Part                            Budget      Basis
 ==============================  ==========  ====================================================
 M8 and M9 mesh                  4 mV        175 mA spread over the mesh from the M9 pins
-M5 and M6 straps, V4 to V7      8 mV        straps at 10.8 um, 5.4 um over the banks
+M5 to M7 straps, V4 to V7       8 mV        straps at 10.8 um, 5.4 um over the banks
 M1 and M2 rails, V1 to V3       4 mV        rails fed at every M5 strap
 Reserve                         2.9 mV      hot spots and the sign-off analysis
 ==============================  ==========  ====================================================

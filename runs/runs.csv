@@ -18,3 +18,13 @@ route_freeze,freeze_layout.rst,route,19.8,0,5.1,0,0,18271.1,frozen outline; lock
 signoff_whole_2,freeze_layout.rst,signoff,37.4,,-24.8,0,0,18271.1,whole sign-off of route_freeze: FAIL with 21 checks passed; scan_shift hold -24.8 ps SS; one scan output without its buffer
 trial_eco,freeze_layout.rst,eco,17.3,0,10.0,0,0,18274.2,shift-hold change on the routed wires; 69 delay buffers; flow extraction; func hold FF +10.0 ps
 trial_eco_signoff,freeze_layout.rst,eco,24.4,,7.8,0,,18274.2,sign-off slack and electrical on trial_eco: all items pass; func hold FF +9.7 ps
+scan_clock_tree,closure.rst,route,14.9,0,6.4,0,0,,frozen RTL; scan clock stripped from the repairs and built in the shift stage; shift stage 1051 hold cells (was 1176); change stage 45 buffers (was 69)
+grid_m7_straps,closure.rst,signoff,,,,0,0,,M7 straps every 2.304 um in place of the M5-M8 and M6-M9 stacks; sign-off grid routing DRC pass; static drop 2.90% VDD 2.81% VSS
+clock_try1,closure.rst,route,10.4,0,7.0,0,0,,fixed RTL (commit 297021d); CLK_CORE insertion 359.7 ps SS; skew 44.0 ps; clock check 5 targets missed
+clock_try2,closure.rst,route,14.6,0,6.8,0,0,,clock cells held at SLVT; insertion 345.2 ps; 3 targets missed
+clock_try3,closure.rst,route,30.7,0,6.9,0,0,,M7 straps every 1.152 um; insertion 326.3 ps; 4 targets missed
+clock_try7,closure.rst,route,9.4,0,6.2,0,0,,fetch leaves moved one at a time; insertion 329.8 ps; 3 targets missed
+clock_try8,closure.rst,route,19.7,0,5.8,0,0,18286.9,taps and leaves judged at SS and FF; insertion 307.8 ps; skew 25.2 ps; clock check passes; layout of commit 9c10d81
+clock_try8_signoff,closure.rst,signoff,29.7,,7.6,,,18286.9,sign-off slack and electrical on clock_try8: every slack item passes; slew over 320 ps at 3 scan clock buffer inputs
+signoff_d1,closure.rst,signoff,,,,,,18286.9,make signoff from a clean clone of commit 9c10d81; stopped after 10 checks passed (gatesim 24 of 24) for the slew fix
+scan_relays,closure.rst,route,18.7,0,5.9,0,0,18274.7,relays every 30 um on the scan clock tree; shift stage 537 hold cells; change stage 72 buffers; layout of commit dc4f26f
