@@ -357,13 +357,20 @@
     end
     void'(add_legal("final", small_slot(random_c_init())));
     drain();
-    if (which == RESET_DEC) polar_before_ldpc();
+    if (which == RESET_DEC) begin
+      polar_before_ldpc("");
+
+      // Rounds of three slots start a slot on polar alone in both slot
+      // entries and in both uses of each. The start beat marks the entry
+      // only when the polar tag carries the entry's current use.
+      for (int round = 0; round < 4; round++) polar_before_ldpc($sformatf("_%0d", round));
+    end
     if (resets_done < 3) error("fewer resets than planned");
   endtask
 
   // A slot that starts on the polar port while the LDPC port still holds the
   // slot before it, so that only its polar start marks it as started.
-  task automatic polar_before_ldpc();
+  task automatic polar_before_ldpc(string suffix);
     slot_record held;
     slot_record early;
     realtime    start;
@@ -371,8 +378,8 @@
 
     ldpc_ready_percent  = 100;
     polar_ready_percent = 100;
-    held  = slots[add_legal("held_ldpc", moderate_data(random_c_init()))];
-    early = slots[add_legal("polar_first", small_slot(random_c_init()))];
+    held  = slots[add_legal({"held_ldpc", suffix}, moderate_data(random_c_init()))];
+    early = slots[add_legal({"polar_first", suffix}, small_slot(random_c_init()))];
 
     // stop the LDPC decoder inside the first slot
     while (!held.seen[PORT_LDPC]) @(posedge dec_clock);
@@ -391,7 +398,7 @@
     length = rng.range(10, 60);
     pulse_reset(RESET_DEC, rng.below(3), 0, length, 0);
     ldpc_hold = 0;
-    void'(add_legal("after_polar_first", small_slot(random_c_init())));
+    void'(add_legal({"after_polar_first", suffix}, small_slot(random_c_init())));
     drain(500.0);
 
     if (early.seen[PORT_LDPC]) error($sformatf("%s: started on polar before the reset, then sent on ldpc after it", early.label()));
