@@ -213,12 +213,16 @@ dc4f26f, 20:08                                 LVS pass; the run was then killed
 Sign-off slack and electrical on the           39 of 39 slack items and every electrical
 ``make final`` layout of commit dc4f26f        item pass: func setup +29.5 ps at SS, hold
                                                +8.9 ps at FF in both modes
-Sign-off grid, DRC, IR, routing, clocks and    TRY9_PHYS
+Sign-off grid, DRC, IR, routing, clocks and    grid (7 of 7), power (6 of 6) and DRC
+                                               (3 of 3) pass; IR, routing and clocks
+                                               had not finished when the session ended
 power on the same layout
 ``make own-checks`` on the same layout         every check passes (section 7)
 ``make ci`` on commit dc4f26f, clean clone,    passes in 20 min 4 s; mutants 93.3% of all
 empty HOME                                     and 95.0% of control, coverage 98.66% of
                                                lines and 97.26% of branches
+``make ci`` on commit 024b5a2 (the last         passes in 20 min 39 s; mutants 93.3% of
+survivor's test added)                         all and 100% of control
 =============================================  ===========================================
 
 A first clean-clone run, on commit 9c10d81, passed ten checks (size,

@@ -28,3 +28,5 @@ clock_try8,closure.rst,route,19.7,0,5.8,0,0,18286.9,taps and leaves judged at SS
 clock_try8_signoff,closure.rst,signoff,29.7,,7.6,,,18286.9,sign-off slack and electrical on clock_try8: every slack item passes; slew over 320 ps at 3 scan clock buffer inputs
 signoff_d1,closure.rst,signoff,,,,,,18286.9,make signoff from a clean clone of commit 9c10d81; stopped after 10 checks passed (gatesim 24 of 24) for the slew fix
 scan_relays,closure.rst,route,18.7,0,5.9,0,0,18274.7,relays every 30 um on the scan clock tree; shift stage 537 hold cells; change stage 72 buffers; layout of commit dc4f26f
+scan_relays_signoff,closure.rst,signoff,29.5,,8.9,,,18274.7,sign-off slack and electrical on scan_relays: 39 of 39 slack items and every electrical item pass
+signoff_d2,closure.rst,signoff,,,,,,18274.7,make signoff from a clean clone of commit dc4f26f: lock size structure design equiv lvs pass; killed at 20:38 when the machine ran out of memory
