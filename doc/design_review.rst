@@ -138,10 +138,11 @@ and status.
        lockup latch at each entry and exit.
      - Scan shift hold at FF after the clock tree with the count of hold
        cells on scan nets. Scan shift simulation through every chain.
-     - Open. The fetch registers form one segment between two lockup
-       latches, every chain shifts in the scan shift simulation, and the
-       whole run of the frozen layout passes shift hold on every latch link.
-       Shift hold still misses elsewhere (section 2).
+     - Passes in sign-off run signoff_d3 (Closure of the Frozen RTL,
+       section 6.1): shift hold +8.9 ps at FF, 537 hold cells in the shift
+       stage. The fetch registers form one segment between two lockup
+       latches, and every chain shifts in the scan shift simulation
+       (section 2).
    * - DR-10
      - The tail after the last input beat was given as 470 cycles without the
        configuration beats. It is 469 - 1.125 C.
@@ -261,10 +262,10 @@ and status.
        before the fix.
 
 ----------------------------------------------------------------------------
-2  Open points
+2  Open points and notes
 ----------------------------------------------------------------------------
 
-DR-9 stays open. The flops of each offset group in the offset table are
+DR-9 is closed. The flops of each offset group in the offset table are
 taken out of the location order of their clock domain and stitched as a
 segment of their own inside one chain, next to the balanced flops nearest
 its ends. A lockup latch (DLLx1, transparent while its clock is low) is
@@ -275,10 +276,11 @@ final layout (Closure of the Frozen RTL, section 6) has one segment of 512
 flops in a CLK_CORE chain of 839 flops and 2 latches, and the longest chain
 holds 841 flops. The layout check follows every chain through the latches,
 and the scan shift simulation passes through all 32 chains of the routed
-netlist. The shift stage now builds a balanced tree for SCAN_CLK, and the
-sign-off slack check of the final layout passes shift hold at every corner
-(+8.9 ps at FF), but the whole sign-off run of that layout has not yet
-completed. The row stays open until it has.
+netlist. The shift stage now builds a balanced tree for SCAN_CLK, and the whole
+sign-off run of the final layout (Closure of the Frozen RTL, section 6.1,
+run signoff_d3) passes shift hold at every corner (+8.9 ps at FF) and the
+scan port skew (16.2 ps at SS, 500 ps allowed), with 537 hold cells in the
+shift stage and 72 delay buffers in the change stage.
 
 Three rows pass with a part of their cover still missing. DR-3 has no
 assertion on the count of contributions per position, DR-15 has no case with

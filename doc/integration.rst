@@ -36,10 +36,10 @@ Each figure below names the layout or run that gave it. The *layout of commit
 dc4f26f* is the one that ``make final`` builds at that commit, with the
 engineering-change stage for scan shift hold. The figures of the project's
 clock check, the flow logs and the views check are taken from it. The
-*sign-off checks of commit dc4f26f* are the parts of the sign-off command
-run on that layout (slack and electrical; grid, DRC, IR, routing, clocks
-and power), as the Closure of the Frozen RTL, section 6, records. A whole
-sign-off run of the layout has not yet completed. Figures
+*sign-off run signoff_d3* is the whole sign-off run of ``make signoff``
+from a clean clone of commit 6c640a0, which rebuilt that layout byte for
+byte and gave ``SIGNOFF PASS`` (Closure of the Frozen RTL, section 6.1).
+Figures
 that rest on the typical-only Liberty of the SRAM macros are marked as
 estimates.
 
@@ -82,14 +82,19 @@ Clock       Mean, SS    Mean, FF    Latest, SS  Latest, FF  Source
 CLK_CORE    294.0       197.8       309.8       212.6       layout of commit dc4f26f
 CLK_DMP     199.7       138.0       201.2       139.7       layout of commit dc4f26f
 CLK_DEC     209.3       141.3       215.1       145.4       layout of commit dc4f26f
-SCAN_CLK    n/a         n/a         n/a         n/a         not yet measured on this layout
+SCAN_CLK    433.4       287.8       n/a         n/a         sign-off run signoff_d3
 ==========  ==========  ==========  ==========  ==========  =====================================
 
 The functional rows come from the project's clock check (``make
 own-checks``). The CLK_CORE mean excludes the bank clock pins and the fetch
 registers, which form the offset groups of section 8. The SCAN_CLK row is
 the sign-off command's mean register arrival in ``scan_shift``, midway
-between its early and late arrival.
+between its early and late arrival; the command gives no latest sink, and
+the scan port registers lie within 16.2 ps of that mean at SS (section 2.3).
+For comparison, the same run's means of the functional clocks over every
+register of the domain, offset groups included, are CLK_CORE 286.2 and
+193.2 ps, CLK_DMP 193.1 and 134.2 ps, and CLK_DEC 203.6 and 138.4 ps at SS
+and FF.
 
 2.3  Clock muxes
 ================
@@ -131,9 +136,10 @@ u_core_clock.u_mux  CLK_CORE    24,438      471.5       274.3
 ==================  ==========  ==========  ==========  ==========
 
 The arrivals below the three muxes spread by 12.2 ps at SS and 4.5 ps at FF.
-The sign-off clock check, which measures the SCAN_CLK arrival and how far
-the scan port registers lie from its mean (500 ps allowed), has not yet
-finished on this layout.
+In sign-off run signoff_d3 the mean SCAN_CLK register arrival is 433.4 ps
+at SS, 339.1 ps at TT and 287.8 ps at FF, and the 564 scan port registers
+lie within 16.2 ps (SS), 13.2 ps (TT) and 12.2 ps (FF) of it, against
+500 ps allowed.
 
 2.4  Mode pins
 ==============
@@ -223,9 +229,11 @@ budget below is therefore available only when the SoC clocks the
 neighbour's port flops at the same instant as the block's mean arrival
 (section 2.2), at SS and at FF. Any difference comes off the outside budget.
 A block clock later than the neighbour's costs input hold and output setup,
-and an earlier one costs input setup and output hold. The sign-off clock check, which
-holds the CLK_DMP and CLK_DEC port registers within 5% of the period of
-their mean, has not yet finished on this layout.
+and an earlier one costs input setup and output hold. The sign-off clock
+check holds the port registers within 5% of the period of their mean. In
+sign-off run signoff_d3 the 133 CLK_DMP port registers lie within 1.3 ps
+(SS) and 1.9 ps (FF) of their mean, against 50.9 ps allowed, and the 372
+CLK_DEC port registers within 6.6 ps (SS) and 4.4 ps (FF), against 50 ps.
 
 4.2  Functional mode
 ====================
@@ -401,38 +409,41 @@ SoC grid must feed every M9 strap.
 7.2  Load and static drop
 =========================
 
-The sign-off power check passes on the layout of commit dc4f26f, but its
-figures are not yet recorded. The power of the sustained workload
-(``+test=workload`` of the testbench) at TT in ``func`` is therefore given
-below from the whole sign-off run of 14:43 on the frozen RTL (commit
-45b5b1a). Every figure is an estimate, because the SRAM macros have a
+The power of the sustained workload (``+test=workload`` of the testbench,
+19.25 us of slots) at TT in ``func``, from sign-off run signoff_d3, is given
+below. Every figure is an estimate, because the SRAM macros have a
 typical-only Liberty and the activity comes from a simulation without cell
-delays.
+delays, so glitch power is left out.
 
 ==========================  ==========
 Part                        Power
 ==========================  ==========
-SRAM macros                 128.0 mW
+SRAM macros                 128.1 mW
 Sequential cells            29.0 mW
-Clock tree                  11.4 mW
+Clock tree                  16.9 mW
 Combinational cells         10.2 mW
-Total                       178.6 mW
+Total                       184.3 mW
 ==========================  ==========
 
-The static analysis runs at 0.70 V, where that total draws 255 mA. The
-static drop of the layout of commit dc4f26f has not yet been measured. The
-worst drops below are those of the grid with M7 straps at twice the final
-pitch (a VDD and VSS pair every 2.304 um, run grid_m7_straps of the runs
-table), against the specification's limit of 3% per rail. The final grid
-has twice as many M7 straps, so its drop is expected to be lower. The figures are
-estimates for the same reason as the power.
+The total holds 2.5 mW of leakage and splits into 92.5 mW internal and
+19.3 mW switching power of the standard cells besides the macros; the
+workload takes 3,548 nJ. The static analysis runs at 0.70 V, where that
+total draws 263 mA. The worst static drops of the same run are given below,
+against the specification's limit of 3% per rail. The analysis takes each
+rail's 33 M9 pin shapes as ideal supplies along their whole length. The
+figures are estimates for the same reason as the power. The earlier figures
+of the grid with M7 straps at twice the final pitch (run grid_m7_straps of
+the runs table: 2.90% and 2.81%) no longer apply.
 
 =====  ==============  ================  =================  =====================
 Rail   Worst drop      Share of 0.70 V   Share of the 3%    Left for the SoC grid
 =====  ==============  ================  =================  =====================
-VDD    20.3 mV         2.90%             97%                0.10% (0.7 mV)
-VSS    19.7 mV         2.81%             94%                0.19% (1.3 mV)
+VDD    15.9 mV         2.28%             76%                0.72% (5.1 mV)
+VSS    14.8 mV         2.12%             71%                0.88% (6.2 mV)
 =====  ==============  ================  =================  =====================
+
+The worst point of both rails lies at the clock buffer ``clkbuf_0__028618_``
+near (184.6, 214.0) um, in the middle of the core.
 
 The drop of the SoC grid from its bumps to the block's M9 straps adds to the
 block's own. To hold the total within 3%, the SoC grid must keep its share at
@@ -540,8 +551,8 @@ while the clock of the flop before it is low, so a bit moves on half a cycle
 after the launching edge. The latches pass a bit on within the same shift
 cycle, so that chain shifts and inverts as its 839 flops alone.
 
-In the sign-off checks of commit dc4f26f the worst shift slack at
-100 MHz is +4,784 ps for setup at SS and +8.9 ps for hold at FF. The scan
+In sign-off run signoff_d3 the worst shift slack at 100 MHz is +4,784 ps
+for setup at SS and +8.9 ps for hold at FF. The scan
 shift simulation of the project's own checks, through all 32 chains with the
 polarity of each chain as listed, passes on that layout. Capture is not constrained as a
 mode of its own.
@@ -601,7 +612,8 @@ whereas sign-off chooses one register per corner. The abstract is compared
 with the DEF for size, pins and the obstructions of M1 to M7, but not for
 antenna data or for DRC at the top.
 
-On the layout of commit dc4f26f the check passes. It compares 1,992 arcs
+On the build of sign-off run signoff_d3, after ``make views`` on it, the
+check passes. It compares 1,992 arcs
 at each corner, and the worst difference of model minus flat timing for each
 kind of arc is given below, in ps. The abstract matches the DEF, and no M7
 shape of the abstract lies within spacing of a reserved track.

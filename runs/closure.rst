@@ -197,11 +197,117 @@ each is given below.
 6. Sign-off runs on the final layout
 ====================================
 
-The final layout is the one that ``make final`` builds at commit dc4f26f.
-Two clean-clone runs of ``make signoff`` rebuilt it byte for byte (the same
-SHA-256 of the change stage's DEF as a working build of that commit), but
-neither completed the whole sign-off run. The table below lists what was
-run on this layout and what each part gave.
+The final layout is the one that ``make final`` builds at commit dc4f26f;
+every later commit up to 6c640a0 changed only the bench, documents, run
+records and the tools' README, so it builds the same layout.
+
+6.1 The run that decides: ``signoff_d3``
+----------------------------------------
+
+``make signoff SIGNOFF_JOBS=4`` ran alone on the machine from a fresh clone
+of commit 6c640a0, with ``build/`` a link to an empty folder, from 22:59 on
+2026-12-20 to 01:45 on 2026-12-21 (9,897 s). It rebuilt every stage from the
+committed files: synthesis, floorplan with the grid and the scan swap,
+placement with the chains, clock trees, the shift stage, routing, the
+change stage and the GDS merge. The change stage's DEF had the same SHA-256
+(4b9fe3e2...) as the working build of commit dc4f26f, so the layout is
+byte-identical to the one of sections 2 to 5. The sign-off command then ran
+every check with ``--record``, and ``make own-checks`` ran on the same
+layout. Its last line:
+
+::
+
+   SIGNOFF PASS uci_demux: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The checks and their times from the start of the run's sign-off part are
+listed below, as printed (excerpt).
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 58 s
+   PASS  structure    7 of 7 items passed, 76 s
+   PASS  design       14 of 14 items passed, 81 s
+   PASS  equiv        6 of 6 items passed, 779 s
+   PASS  lvs          7 of 7 items passed, 911 s
+   PASS  crossings    9 of 9 items passed, 1249 s
+   PASS  bench        18 of 18 items passed, 1526 s
+   PASS  coverage     3 of 3 items passed, 1754 s
+   PASS  grid         7 of 7 items passed, 1859 s
+   PASS  placement    4 of 4 items passed, 2091 s
+   PASS  power        6 of 6 items passed, 3536 s
+   PASS  gatesim      24 of 24 items passed, 3575 s
+   PASS  rtl          7 of 7 items passed, 3748 s
+   PASS  mutants      2 of 2 items passed, 6051 s
+   PASS  drc          3 of 3 items passed, 6066 s
+   PASS  ir           2 of 2 items passed, 6186 s
+   PASS  electrical   13 of 13 items passed, 6676 s
+   PASS  parasitics   3 of 3 items passed, 6684 s
+   PASS  corners      11 of 11 items passed, 6692 s
+   PASS  slack        39 of 39 items passed, 6693 s
+   PASS  macros       11 of 11 items passed, 6778 s
+   PASS  exceptions   3 of 3 items passed, 8900 s
+   PASS  constrained  19 of 19 items passed, 8901 s
+   PASS  clocks       13 of 13 items passed, 8901 s
+   PASS  sdc          25 of 25 items passed, 8901 s
+   PASS  routing      6 of 6 items passed, 9148 s
+   PASS  goals        3 of 3 items passed, 0 s
+
+The figures that the run printed or wrote into its report are given below;
+``runs/signoff.csv`` holds the fifteen that it recorded.
+
+======================================  ==============================================
+Figure                                  Value
+======================================  ==============================================
+Setup slack, func, SS / TT / FF         +29.5 / +165.8 / +214.6 ps
+Hold slack, func, SS / TT / FF          +27.2 / +16.3 / +8.9 ps
+Setup slack, scan_shift, SS             +4,784 ps
+Hold slack, scan_shift, SS / TT / FF    +27.2 / +16.3 / +8.9 ps
+Mean register arrival, SS / FF          CLK_CORE 286.2 / 193.2 ps, CLK_DMP 193.1 /
+                                        134.2 ps, CLK_DEC 203.6 / 138.4 ps,
+                                        SCAN_CLK 433.4 / 287.8 ps
+Port register skew to the mean          CLK_DMP 1.3 / 1.9 ps (SS / FF, 50.9 allowed),
+                                        CLK_DEC 6.6 / 4.4 ps (50 allowed), SCAN_CLK
+                                        16.2 / 12.2 ps (500 allowed)
+Clock slew                              25.3 ps at TT (60 allowed), no pin over
+Static IR drop                          VDD 2.28% (15.9 mV), VSS 2.12% (14.8 mV),
+                                        at most 3%; estimates
+Power, workload at TT, func             184.3 mW: SRAM macros 128.1, sequential
+                                        29.0, clock 16.9, combinational 10.2 mW;
+                                        leakage 2.5 mW; estimate
+Cells: synthesis / placed               93,713 / 107,488
+Cell area, utilization                  18,274.7 um2, 52.2%
+Wire length, vias                       1,303,560 um, 1,250,626
+Router violations, DRC violations       0, 0 (90,960 markers in 14 rules that
+                                        stock blocks break too, not judged)
+Coverage, lines and branches            98.66%, 97.26% (the design's own bench)
+Mutants, all and control                93.3%, 100% (the design's own bench)
+Gate-level runs                         24 of 24
+Slot figure                             4,451 cycles, no input stall
+======================================  ==============================================
+
+The sign-off clock arrivals are means over every register of a domain, the
+offset groups included, and midway between the early and late arrival; the
+own check's figures of section 7 exclude the offset groups and are taken at
+the nominal arrival, so the two differ by a few ps. The IR figures are taken
+with ideal supplies on the 33 M9 pin shapes of each rail, and the power of
+the macros is what their typical Liberty states, so both are estimates, as
+the command notes. The run's notes also say that the equivalence and the
+``rtl`` comparison hold ``scan_en`` at 0 and leave the 32 scan outputs out,
+and that 107 of the ``rtl`` check's 81,246 compare points rest on 20,000
+random cycles.
+
+``make report`` ran on the same build after the sign-off run and gave the
+paths of section 5 unchanged (CLK_CORE setup +23.6 ps at SS, hold 10.0 ps
+at FF), and ``make views`` and ``make views-check`` ran on it too
+(``doc/integration.rst``, section 10).
+
+The run was not made with the command's ``--release`` switch. Its coverage
+and mutant figures are already those of the design's own bench alone, and
+no fault entry is listed.
+
+6.2 Earlier runs on the same layout
+-----------------------------------
 
 =============================================  ===========================================
 Run                                            Result
@@ -214,10 +320,8 @@ Sign-off slack and electrical on the           39 of 39 slack items and every el
 ``make final`` layout of commit dc4f26f        item pass: func setup +29.5 ps at SS, hold
                                                +8.9 ps at FF in both modes
 Sign-off grid, DRC, IR, routing, clocks and    grid (7 of 7), power (6 of 6) and DRC
-                                               (3 of 3) pass; IR, routing and clocks
+power on the same layout                       (3 of 3) pass; IR, routing and clocks
                                                had not finished when the session ended
-power on the same layout
-``make own-checks`` on the same layout         every check passes (section 7)
 ``make ci`` on commit dc4f26f, clean clone,    passes in 20 min 4 s; mutants 93.3% of all
 empty HOME                                     and 95.0% of control, coverage 98.66% of
                                                lines and 97.26% of branches
@@ -233,15 +337,12 @@ its pending list still named the misses of the run of 14:43, which the
 record check would have failed. The layout of commit dc4f26f differs from
 that one only in the scan clock tree and the hold cells behind it.
 
-The whole run of ``make signoff`` on commit dc4f26f, which alone can sign
-the block off, remains to be done. It needs the machine to itself for about
-2.5 hours.
-
 7. Own checks on the final layout
 =================================
 
-``make own-checks`` on the layout of commit dc4f26f reported the figures
-below.
+``make own-checks`` in run ``signoff_d3`` (the layout of commit dc4f26f,
+rebuilt at commit 6c640a0) reported the figures below; the figures are
+the same as those of the working build of commit dc4f26f.
 
 =================================  ===============================================
 Check                              Result

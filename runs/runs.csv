@@ -30,3 +30,4 @@ signoff_d1,closure.rst,signoff,,,,,,18286.9,make signoff from a clean clone of c
 scan_relays,closure.rst,route,18.7,0,5.9,0,0,18274.7,relays every 30 um on the scan clock tree; shift stage 537 hold cells; change stage 72 buffers; layout of commit dc4f26f
 scan_relays_signoff,closure.rst,signoff,29.5,,8.9,,,18274.7,sign-off slack and electrical on scan_relays: 39 of 39 slack items and every electrical item pass
 signoff_d2,closure.rst,signoff,,,,,,18274.7,make signoff from a clean clone of commit dc4f26f: lock size structure design equiv lvs pass; killed at 20:38 when the machine ran out of memory
+signoff_d3,closure.rst,signoff,29.5,0,8.9,0,0,18274.7,make signoff from a clean clone of commit 6c640a0 (layout of commit dc4f26f byte for byte): SIGNOFF PASS 28 checks; own checks pass

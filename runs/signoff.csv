@@ -1,16 +1,16 @@
 name,figure,value
 uci_demux,bench_input_stall_cycles,0
 uci_demux,bench_slot_cycles,4451
-uci_demux,cell_area_um2,18271.1
+uci_demux,cell_area_um2,18274.7
 uci_demux,core_area_um2,84783.3
 uci_demux,die_area_um2,87369.7
-uci_demux,excepted_endpoints,1404
+uci_demux,excepted_endpoints,1402
 uci_demux,exceptions,19
-uci_demux,hold_slack_ns,-0.024833
+uci_demux,hold_slack_ns,0.008899
 uci_demux,max_delays_ns,0.9
 uci_demux,period_ns,0.9042
-uci_demux,power_mw,178.598
-uci_demux,setup_slack_ns,0.037448
-uci_demux,synth_cells,94127
-uci_demux,timed_endpoints,109957
-uci_demux,wire_length_um,1.32072e+06
+uci_demux,power_mw,184.265
+uci_demux,setup_slack_ns,0.029497
+uci_demux,synth_cells,93713
+uci_demux,timed_endpoints,109974
+uci_demux,wire_length_um,1.30356e+06
