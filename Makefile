@@ -186,8 +186,9 @@ report: $(CHANGED).def
 	done
 	grep -h "^corner\|^worst slack\|^path" $(BUILD)/eco/report_*_SS.txt $(BUILD)/eco/report_*_FF.txt
 
-ci: test-check-floorplan own-checks-self-test views-self-test bench-sim
+ci: test-check-floorplan own-checks-self-test views-self-test bench-sim eco1-bench-sim
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci-function
+	signoff run $(ECO1_SIGNOFF) --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci-eco1-function
 	$(MAKE) place
 	$(MAKE) -j4 --output-sync check-floorplan equiv test-equiv early
 
@@ -204,3 +205,4 @@ signoff-timing: final
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/counts $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/shift \
 	       $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/equiv $(STAMPS)
+-include eco/eco1.mk

@@ -11,7 +11,11 @@ The plan, which is now the Pipsissewa-UCIDM Specification, was reviewed
 against the requirements before design work, by reviewers who took no part in
 it and worked concrete cases through it. Rows DR-1 to DR-10 come from that
 review. Rows DR-11 to DR-16 come from a second reading of the corrected plan, and
-rows DR-17 and DR-18 from directed runs written after the RTL freeze.
+rows DR-17 and DR-18 from directed runs written after the RTL freeze. Rows
+DR-19 to DR-26 come from ECO 1 on release 1.0. DR-19 and DR-20 are the fault
+that the ECO fixes. The others come from a review of the corrected discard
+rule, which worked concrete cases through it with no part in the change, and
+from the runs written for the ECO.
 Every finding below held for the plan, and the specification and the
 Pipsissewa-UCIDM Port Interface have been corrected for each. A row stays open
 until the test or run named in it exists and passes.
@@ -260,6 +264,92 @@ and status.
        runs (``make bench-sim``). The sign-off command's bench may not reach
        inside the design, so it does not run it. It failed with 5 errors
        before the fix.
+   * - DR-19
+     - ``rst_dec_n`` with both decoders stalled, after a slot was released
+       with its one tile still in the corner turn behind the slot ahead, its
+       polar tag queued, and its entry taken by the slot after next. The tag
+       was dropped because its entry had moved on, while the tile left after
+       the abort beat. The corner turn then dropped the other entry's tiles
+       behind the kept one, out of the walker's fill order.
+     - high
+     - A tag whose entry has moved on is dropped only once its slot's LDPC
+       part has begun. When an entry that counts as started has tiles in the
+       corner turn, the other entry's tiles there go with them (Specification
+       section 2.6).
+     - Run reset_dec_turn in the wrapper, with the state asserted at the
+       decoding edge, and its two cases inside run reset_dec, checked at the
+       ports.
+     - Passes from release 1.1 (ECO 1). Fails on release 1.0 with 596
+       errors, in both runs.
+   * - DR-20
+     - As DR-19, with the slot's polar beats begun before the reset. The rest
+       of its polar part was dropped and its LDPC part left whole after the
+       abort beat.
+     - high
+     - Two flags per entry keep the state of the slot that left it, and the
+       entry counts as started while that slot's polar beats have begun and
+       its LDPC beats have not.
+     - Run reset_dec_turn_started in the wrapper, and inside run reset_dec.
+     - Passes from release 1.1. Fails on release 1.0 with 596 errors.
+   * - DR-21
+     - ``rst_dec_n`` whose first core cycle is the one in which a released
+       entry takes the slot after next, while its started slot still has
+       tiles in the corner turn. The discard flag was raised and cleared on
+       the same edge, so the tiles left after the abort beat.
+     - high
+     - A flag raised in the cycle of the take stays with the new slot, which
+       is discarded with the old one.
+     - Run reset_dec_take, with the reset in each of the seven cycles around
+       the take and the cycle asserted.
+     - Passes from release 1.1. Fails on release 1.0 with 3 errors (the take
+       cycle and the one after).
+   * - DR-22
+     - ``rst_dec_n`` with the LDPC decoder stalled and a released slot's last
+       beat alone in the corner turn's output register, after its entry was
+       taken. The corner turn had cleared the slot's started flag as it loaded
+       the beat, so the beat left after the abort beat.
+     - high
+     - A beat in the output register makes its entry count as started.
+     - Run reset_dec_last_beat, with the state asserted at the reset.
+     - Passes from release 1.1. Fails on release 1.0 with 1 error.
+   * - DR-23
+     - A released slot whose first LDPC tile leaves after its entry was taken
+       marks the entry's new slot as begun. The new slot can then be
+       discarded later with no started slot ahead, and at the next take its
+       prior-slot flag reads begun, so the fault of DR-20 can come back two
+       slots later. It needs small slots and a long LDPC stall.
+     - medium
+     - None in ECO 1. Telling the two slots apart needs a slot count in each
+       tile, in the walker and the corner turn.
+     - No run. Found by reading.
+     - Open.
+   * - DR-24
+     - A polar tag waits while its entry is taken twice (polar port stalled,
+       slots without UCI in between). The one-bit generation then matches
+       again, and the tag is judged by the newest slot of the entry.
+     - medium
+     - None in ECO 1.
+     - No run. Found by reading.
+     - Open.
+   * - DR-25
+     - With the polar port stalled, three slots of one two-beat field each
+       can be handed to polar rate recovery before the first is sent. The
+       two-place tag queue then overwrites its head.
+     - medium
+     - None in ECO 1.
+     - No run. Found by reading.
+     - Open.
+   * - DR-26
+     - A slot with no polar part whose tiles wait in the corner turn ahead of
+       those of a later slot that has begun on polar. The fix of DR-19
+       discards both from both ports, although no started slot lies ahead of
+       the first. Section 7.3 of the Port Interface holds, and the condition
+       of its section 7.2 on slots not started does not.
+     - low
+     - None: the corner turn drops tiles only in the order in which they
+       leave.
+     - No run. Found by reading.
+     - Open.
 
 ----------------------------------------------------------------------------
 2  Open points and notes

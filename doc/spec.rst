@@ -212,15 +212,33 @@ the reset empties what the FIFOs already hold.
 Inside the core a slot counts as started from the cycle in which its first
 beat is taken for an output FIFO on either port, and it keeps that state until
 its slot entry takes the next slot. A slot whose LDPC beats have all left
-before its first polar beat is therefore still discarded. A started slot still
-held in an entry has the entry's discard flag set, so both walkers drop it and
-the receive of its input stops if it is still being written. The flag is also
-set for an entry already released whose slot has started on the LDPC port and
-still has tiles in the corner turn. It is cleared when the walkers release the
-entry, unless it was set in the release cycle itself, and when the entry takes
-the next slot. A flag set in the release cycle stays until then, because the
-walkers have finished that slot while its tiles may still wait in the corner
-turn.
+before its first polar beat is therefore still discarded. An LDPC beat in the
+corner turn's output register also makes its entry count as started until it
+leaves, because the corner turn clears the slot's own state as it loads the
+last beat. When the entry takes the next slot, the slot that leaves it becomes
+the entry's prior slot, and two flags keep its state: whether its LDPC beats
+have begun, and whether its polar beats have begun. Both flags are also set
+when that slot begins on its port later. While the prior slot's polar beats
+have begun and its LDPC beats have not, the entry counts as started. Its first
+LDPC tile then still waits in the corner turn, and the flush of that tile also
+drops the entry's current slot, which the rule discards from both ports.
+
+The corner turn can drop tiles only in the order in which they leave, because
+the walker fills its buffers in turn. When an entry that counts as started
+has tiles in the corner turn, the other entry counts as started too if it has
+tiles there, so both entries' tiles are dropped, and the slots they belong
+to are discarded from both ports.
+
+A started slot still held in an entry has the entry's discard flag set, so
+both walkers drop it and the receive of its input stops if it is still being
+written. The flag is also set for an entry already released whose slot has
+started on either port, so that tiles of it that still wait in the corner turn
+are dropped. It is cleared when the walkers release the entry, unless it was
+set in the release cycle itself, and when the entry takes the next slot,
+unless it is set in that cycle. A flag set in the release cycle stays until
+then, because the walkers have finished that slot while its tiles may still
+wait in the corner turn. A flag set in the cycle in which the entry takes the
+next slot stays with the new slot, which is discarded with the old one.
 
 The two output paths drop a discarded slot wherever its beats are. The rules
 for each path are given below.
@@ -235,9 +253,9 @@ Corner turn                 Every tile of an entry with its discard flag set is 
 Polar rate recovery         Slots leave in order and are dropped by slot, not by entry,
                             because a released entry can take the next slot while the path
                             still holds the last one. The slot being sent is always dropped.
-                            A slot handed to the unit but not yet sent is dropped when it
-                            counts as started, or when its entry has since taken a newer
-                            slot, which means it was released. Every beat of a dropped
+                            A slot handed to the unit but not yet sent is dropped when its
+                            entry counts as started, or when its entry has since taken a
+                            newer slot and the slot's LDPC beats have begun. Every beat of a dropped
                             slot still passes through accumulation, drain and the drain's
                             output queue, and is taken at one beat per cycle without being
                             written to the FIFO.
@@ -250,6 +268,16 @@ dropped too. The unit's own field abort is not used, because it would also
 drop a field of the next slot that accumulates while a dropped field drains.
 The abort beat goes out on each port ahead of everything else, and the next
 slot follows it whole.
+
+Release 1.0 does not keep these rules around the cycle in which an entry takes
+the slot after next. It drops the polar part of a released slot that has not
+started while the slot's first tile still waits in the corner turn, and lets
+the LDPC part leave. It also lets a released slot's tiles leave after it has
+started on polar, after its last beat in the corner turn's output register,
+and when the reset comes in the very cycle of the take. The runs
+reset_dec_turn, reset_dec_turn_started, reset_dec_take and reset_dec_last_beat,
+and run reset_dec of the patched bench, fail on release 1.0 (ECO 1 on Release
+1.0, section 1). The rules above hold from release 1.1.
 
 ----------------------------------------------------------------------------
 3  Memories
@@ -883,6 +911,26 @@ reset_release     ``rst_dec_n`` whose first core cycle is the release cycle of a
                   slot entry, for LDPC tiles, polar beats and a polar field not
                   begun, with the alignment asserted
 ================  ================================================================
+
+From release 1.1 the bench carries four more runs, which take the wrapper too
+and prove at the decoding edge that their case was reached. The two
+corner-turn cases also run inside reset_dec, where they are checked at the
+ports alone, so that the sign-off bench and the netlist runs take them.
+
+=======================  =========================================================
+Run                      Checks
+=======================  =========================================================
+reset_dec_turn           ``rst_dec_n`` with both decoders stalled, a released slot's
+                         one tile in the corner turn behind the slot ahead, its
+                         polar tag queued and its entry taken by the slot after
+                         next, in each entry
+reset_dec_turn_started   the same, with the slot's polar beats begun
+reset_dec_take           ``rst_dec_n`` in each of the seven core cycles around the
+                         one in which a released entry with tiles in the corner
+                         turn takes the slot after next
+reset_dec_last_beat      ``rst_dec_n`` with a released slot's last LDPC beat alone
+                         in the corner turn's output register and its entry taken
+=======================  =========================================================
 
 Assertions in the testbench hold every port closed under its resets. The
 units below have benches of their own.
