@@ -7,6 +7,8 @@ eco1_included := 1
 
 eco1_default_goal := $(.DEFAULT_GOAL)
 
+include tools/eco1.mk
+
 ECO1_DIR     := $(BUILD)/eco1
 ECO1_SRC     := $(ECO1_DIR)/src
 ECO1_DESIGN  := $(ECO1_DIR)/design.json
@@ -21,7 +23,7 @@ RELEASE_DEF_SHA256 := 4b9fe3e2196d17e44f3dcdc2ef3c0369893c56e448e3ad0844cfe69663
 ECO1_RUNS := +test=reset_dec_polar +test=reset_release +test=reset_dec_turn +test=reset_dec_turn_started \
              +test=reset_dec_take +test=reset_dec_last_beat
 
-.PHONY: eco1-sources eco1-bench-sim eco1-bench-released release-check eco1-signoff eco1-own-checks eco1-reset-xcheck \
+.PHONY: eco1-sources eco1-synth eco1-change eco1 eco1-report eco1-bench-sim eco1-bench-released release-check eco1-signoff eco1-own-checks eco1-reset-xcheck \
         eco1-views eco1-views-check
 
 # ============================================================================
@@ -65,6 +67,82 @@ eco1-bench-released: $(ECO1_DESIGN)
 	patch -d $(ECO1_RELEASED) -p1 --batch --forward < eco/eco1_bench.patch
 	$(MAKE) --no-print-directory -C $(ECO1_RELEASED) -f $(CURDIR)/tools/bench.mk bench-sim \
 	  BUILD=$(abspath $(ECO1_RELEASED)) PROBE_BENCH_RUNS="$(ECO1_RUNS)"
+
+# ============================================================================
+# Synthesis of the patched RTL
+# ============================================================================
+
+ECO1_SYNTH   := $(ECO1_DIR)/synth/$(TOP).v
+ECO1_CHANGE  := $(ECO1_DIR)/change/$(TOP)
+ECO1_ROUTED  := $(ECO1_DIR)/route/$(TOP)
+ECO1_FINAL   := $(ECO1_DIR)/final/$(TOP)
+
+$(eval $(call stamp_rule,eco1_synth,$(STAMPS)/eco1_sources.sha256 constraints/$(TOP).func.sdc tools/synth.tcl tools/tools.mk,$(PARAMETERS)))
+$(eval $(call stamp_rule,eco1_change,$(STAMPS)/eco1_synth.sha256 $(STAMPS)/final.sha256 scripts/eco1_patch.py tools/eco1.mk tools/eco1_check.sh))
+$(eval $(call stamp_rule,eco1,$(STAMPS)/eco1_change.sha256 $(COMMON_INPUTS) flow/offsets.tcl flow/scan.tcl flow/eco1.tcl flow/eco1_change.tcl))
+$(eval $(call stamp_rule,eco1_final,$(STAMPS)/eco1.sha256 scripts/merge_gds.py scripts/eco1_record.py))
+
+eco1-synth: $(ECO1_SYNTH)
+
+$(ECO1_SYNTH): RTL_FILES := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+$(ECO1_SYNTH): $(STAMPS)/eco1_synth.sha256 | $(ECO1_DESIGN)
+	$(call synthesize,$(ECO1_DIR)/synth,$(PARAMETERS))
+
+# ============================================================================
+# Netlist change
+# ============================================================================
+
+# The change is derived from the patched synthesis against the released one,
+# and the released netlist with the same edits must prove equal to the
+# patched synthesis before the layout is touched. The patched synthesis
+# drops one register that the released netlist holds at a constant, so the
+# proof matches registers by their settled values.
+eco1-change: $(ECO1_CHANGE).tcl
+
+$(ECO1_CHANGE).tcl: $(STAMPS)/eco1_change.sha256 | $(ECO1_SYNTH) $(FINAL).gds
+	rm -rf $(dir $@)
+	mkdir -p $(dir $@)
+	python3 scripts/eco1_patch.py $(SYNTH_NETLIST) $(ECO1_SYNTH) $(FINAL).v $(LIBRARY_DIR) \
+	  $(FLOW_HOME)/platforms/asap7/lef $@.new $(ECO1_CHANGE)_edited.v | tee $(dir $@)patch.log | grep -v "^  rewired"
+	$(ECO1_EQUIV) settled $(ECO1_DIR)/change/equiv $(TOP) $(ECO1_SYNTH) $(ECO1_CHANGE)_edited.v
+	mv $@.new $@
+
+# ============================================================================
+# Layout change
+# ============================================================================
+
+eco1: $(ECO1_FINAL).gds
+
+# The edits on the released routed database: released cells are held while
+# the new ones are legalized, and only the touched nets are routed again
+$(ECO1_ROUTED).def: LAYOUT_THREADS := 4
+$(ECO1_ROUTED).def: $(STAMPS)/eco1.sha256 | $(ECO1_CHANGE).tcl $(CHANGED).def
+	mkdir -p $(dir $@)
+	FLOW_MODE=func FLOW_CORNER=SS FLOW_IN=$(CHANGED) FLOW_OUT=$(ECO1_ROUTED) \
+	  FLOW_CHANGE=$(ECO1_CHANGE).tcl FLOW_CHAINS_BASE=$(PLACED).chains FLOW_CHAINS=$(ECO1_ROUTED).chains \
+	  FLOW_RECORD=$(ECO1_ROUTED).edits \
+	  $(LAYOUT) -log $(dir $@)log.txt flow/eco1.tcl
+	grep -h "^eco1:\|^worst slack" $(dir $@)log.txt
+
+$(ECO1_FINAL).gds: $(STAMPS)/eco1_final.sha256 | $(ECO1_ROUTED).def
+	mkdir -p $(dir $@)
+	cp $(ECO1_ROUTED).def $(ECO1_FINAL).def
+	cp $(ECO1_ROUTED).v $(ECO1_FINAL).v
+	cp $(ECO1_ROUTED).odb $(ECO1_FINAL).odb
+	cp $(ECO1_ROUTED).chains $(ECO1_FINAL).chains
+	python3 scripts/eco1_record.py $(CHANGED).def $(ECO1_FINAL).def $(ECO1_ROUTED).edits $(dir $@)changes.txt
+	python3 scripts/merge_gds.py $(ECO1_FINAL).def $@
+
+# Extracted timing of the ECO layout in each mode at SS and FF
+eco1-report: LAYOUT_THREADS := 4
+eco1-report: $(ECO1_ROUTED).def
+	for mode in func scan_shift; do \
+	  for corner in SS FF; do \
+	    FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_IN=$(ECO1_ROUTED) $(LAYOUT) \
+	      -log $(ECO1_DIR)/route/report_$${mode}_$$corner.txt flow/report.tcl > /dev/null || exit 1; \
+	  done; \
+	done
+	grep -h "^corner\|^worst slack\|^path" $(ECO1_DIR)/route/report_*_SS.txt $(ECO1_DIR)/route/report_*_FF.txt
 
 # ============================================================================
 # Decisive run
