@@ -95,8 +95,10 @@ $(ECO1_SYNTH): $(STAMPS)/eco1_synth.sha256 | $(ECO1_DESIGN)
 # The change is derived from the patched synthesis against the released one,
 # and the released netlist with the same edits must prove equal to the
 # patched synthesis before the layout is touched. The patched synthesis
-# drops one register that the released netlist holds at a constant, so the
-# proof matches registers by their settled values.
+# drops one register that the released netlist holds at a constant, which
+# leaves a register-by-register proof here without a verdict, so this proof
+# matches registers by their settled values. The sign-off command's equiv
+# check then proves the layout's netlist register by register.
 eco1-change: $(ECO1_CHANGE).tcl
 
 $(ECO1_CHANGE).tcl: $(STAMPS)/eco1_change.sha256 | $(ECO1_SYNTH) $(FINAL).gds

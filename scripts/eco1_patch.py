@@ -14,9 +14,10 @@ The change is made as near its cause as the released netlist allows. A
 released net feeding many changed endpoints is driven from the patched
 netlist's net that differs from it least, where that makes every endpoint
 behind it agree. Each endpoint still changed after that gets the patched
-cone at its pin. Cones are copied down to nets that the released netlist
-already has, taken by value when the value is far from constant, and by an
-identical cone behind it otherwise. New registers come with their cones.
+cone at its pin. Cones are copied down to registers, ports and released nets
+with an identical cone behind them. A match by value alone is not taken,
+since it can hide a difference that no random run reaches. New registers
+come with their cones.
 
 The edits go to OUT.tcl for the layout, and EDITED.v is the released
 netlist with the same edits, for the equivalence check. The edited netlist
@@ -40,7 +41,6 @@ LEF_FILES = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef
              "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x128.lef", "fakeram7_64x256.lef"]
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
-RARE = WIDTH // 64
 
 
 def fail(message):
@@ -318,7 +318,7 @@ def fanout_nets(net):
 
 def feeding(endpoints):
     counts = defaultdict(int)
-    for key in endpoints:
+    for key in sorted(endpoints):
         seen = set()
         queue = [released_ends[key][2]]
         while queue:
@@ -346,9 +346,9 @@ for key, (_, _, net) in released_ends.items():
 for attempt in range(4):
     counts = feeding(remaining)
     order = sorted((net for net in counts if counts[net] >= 2 and net not in tried
-                    and layout.driver.get(net) == released.driver[net]), key=lambda net: -counts[net])
+                    and layout.driver.get(net) == released.driver[net]), key=lambda net: (-counts[net], net))
     improved = False
-    for net in order[:12]:
+    for net in order[:30]:
         tried.add(net)
         value = released_sim.values[net]
         candidates = sorted(unmatched, key=lambda other: bin(patched_sim.values[other] ^ value).count("1"))[:2]
@@ -374,65 +374,21 @@ for attempt in range(4):
         break
 print(f"endpoints still changed after new drivers: {len(remaining)}")
 
-# Released nets that the layout still drives from the same gate, by value
-# and by the cone behind them. Nets behind a net driven anew are left out,
-# since a cone that reads one could close a loop through it.
+# Released nets that the layout still drives from the same gate, by the
+# cone behind them. Nets behind a net driven anew are left out, since their
+# cones have changed and a cone that reads one could close a loop.
 stale = set()
 for net, _ in drives:
     stale |= fanout_nets(net) | {net}
-by_value = {}
 by_shape = {}
-for net, value in released_sim.values.items():
+for net in released_sim.values:
     if released.leaf(net) is not None or layout.driver.get(net) != released.driver.get(net) or net in stale:
         continue
-    by_value.setdefault(value, net)
     by_shape.setdefault(original_sim.shapes[net], net)
 
 
-supports = {id(released): {}, id(patched): {}}
-
-
-def support(netlist, net):
-    """Registers, macro outputs and ports behind a net."""
-    known = supports[id(netlist)]
-    if net in known:
-        return known[net]
-    found = set()
-    seen = set()
-    queue = [net]
-    while queue:
-        top = queue.pop()
-        if top in seen:
-            continue
-        seen.add(top)
-        if top in known:
-            found |= known[top]
-            continue
-        leaf = netlist.leaf(top)
-        if leaf is not None and leaf[0] == "alias":
-            queue.append(leaf[1])
-        elif leaf is not None:
-            if leaf[0] in ("pin", "port"):
-                found.add(leaf)
-        else:
-            name = netlist.driver[top][0]
-            master, connections = netlist.cells[name]
-            queue.extend(other for pin, other in connections.items() if not is_output(master, pin))
-    known[net] = frozenset(found)
-    return known[net]
-
-
 def reusable(net):
-    """A released net equal to a patched one, or None.
-
-    A match by value alone can hide a difference that the random runs never
-    reach, so it also needs the same registers and ports behind both nets."""
-    value = patched_sim.values[net]
-    count = bin(value).count("1")
-    if RARE <= count <= WIDTH - RARE and value in by_value:
-        match = by_value[value]
-        if support(released, match) == support(patched, net):
-            return match
+    """A released net with the same cone as a patched one, or None."""
     return by_shape.get(patched_sim.shapes[net])
 
 

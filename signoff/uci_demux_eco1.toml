@@ -24,14 +24,40 @@ gds   = "$build/eco1/final/uci_demux.gds"
 [frozen]
 start  = "$build/final/uci_demux.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
-reason = "cells of the patched cones that the change removes or resizes"
+except = ["_100409_", "_106983_", "_106984_", "_106985_", "_106986_", "_119249_", "_119250_",
+          "_119312_", "_130612_", "_130633_", "_131894_", "_134213_", "_137656_", "_142623_",
+          "_142643_", "_142644_", "_142695_", "_142696_", "_144998_", "_144999_", "_145000_",
+          "_145001_", "_145098_", "_145099_", "_150116_", "_152004_", "_152005_", "_152012_",
+          "_152013_", "_152318_", "_152319_", "_152320_"]
+reason = "the gates of the released next-state cones of entry_discard and polar_drop, and the drivers of the two started flags and of the receive abort's term with their cones, which the change replaces"
 
 # ============================================================================
 # Targets of the change
 # ============================================================================
 
+# The netlist change copies 140 gates and adds 4 registers. Repair of the new
+# paths may add buffers and gates, up to 116 more. It replaces 32 released
+# cells; released cells are locked and keep their size, and none may move.
+# Each new cell brings about two nets and touches one released net.
+[[goal]]
+figure = "cells_added"
+max = 260
 
+[[goal]]
+figure = "cells_removed"
+max = 40
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 600
 
 # ============================================================================
 # Modes
