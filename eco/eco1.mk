@@ -125,6 +125,7 @@ $(ECO1_ROUTED).def: $(STAMPS)/eco1.sha256 | $(ECO1_CHANGE).tcl $(CHANGED).def
 	  FLOW_RECORD=$(ECO1_ROUTED).edits \
 	  $(LAYOUT) -log $(dir $@)log.txt flow/eco1.tcl
 	grep -h "^eco1:\|^worst slack" $(dir $@)log.txt
+	python3 scripts/eco1_patch.py --compare $(ECO1_ROUTED).v $(ECO1_SYNTH) $(LIBRARY_DIR) $(FLOW_HOME)/platforms/asap7/lef
 
 $(ECO1_FINAL).gds: $(STAMPS)/eco1_final.sha256 | $(ECO1_ROUTED).def
 	mkdir -p $(dir $@)

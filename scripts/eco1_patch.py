@@ -3,6 +3,7 @@
 # eco1_patch.py : netlist change of ECO 1 from the patched synthesis
 # ----------------------------------------------------------------------------
 """Usage: eco1_patch.py RELEASED.v PATCHED.v LAYOUT.v LIBRARY_DIR LEF_DIR OUT.tcl EDITED.v
+       eco1_patch.py --compare NETLIST.v PATCHED.v LIBRARY_DIR LEF_DIR
 
 RELEASED.v is the synthesized netlist of release 1.0, PATCHED.v the synthesis
 of the patched RTL, LAYOUT.v the released layout's netlist. Both synthesized
@@ -17,12 +18,15 @@ behind it agree. Each endpoint still changed after that gets the patched
 cone at its pin. Cones are copied down to registers, ports and released nets
 with an identical cone behind them. A match by value alone is not taken,
 since it can hide a difference that no random run reaches. New registers
-come with their cones.
+come with their cones. A released net is taken only where the layout's net
+of that name still has the released value, since the layout's repair can
+move an inverter across a net.
 
 The edits go to OUT.tcl for the layout, and EDITED.v is the released
 netlist with the same edits, for the equivalence check. The edited netlist
 is simulated again from new random values and must agree with the patched
-one at every endpoint."""
+one at every endpoint. With --compare, a netlist of the changed layout is
+simulated in the same way against the patched one."""
 
 import gzip
 import hashlib
@@ -32,7 +36,11 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-released_path, patched_path, layout_path, library_dir, lef_dir, out_path, edited_path = sys.argv[1:8]
+COMPARING = sys.argv[1:2] == ["--compare"]
+if COMPARING:
+    compared_path, patched_path, library_dir, lef_dir = sys.argv[2:6]
+else:
+    released_path, patched_path, layout_path, library_dir, lef_dir, out_path, edited_path = sys.argv[1:8]
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DLL|DHL|ASYNC)")
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9]+_[A-Z0-9]*_?$")
@@ -167,15 +175,19 @@ class Netlist:
         return None
 
     def endpoints(self):
+        """Inputs of registers and macros, and output ports, in functional
+        mode: scan enable low, so scan inputs, scan enables and scan outputs
+        are left out."""
         found = {}
         for name, (master, connections) in self.cells.items():
             if not (SEQUENTIAL.match(master) or master.startswith("fake")):
                 continue
             for pin, net in connections.items():
-                if pin != "CLK" and not is_output(master, pin):
+                if pin not in ("CLK", "SI", "SE") and not is_output(master, pin):
                     found[("pin", register_key(name), pin)] = (name, pin, net)
         for port in self.outputs:
-            found[("port", port)] = (port, "", port)
+            if not port.startswith("scan_out"):
+                found[("port", port)] = (port, "", port)
         return found
 
 
@@ -253,12 +265,6 @@ def compare(released_sim, patched_sim, released_ends, patched_ends, keys=None):
     return sorted(changed)
 
 
-released = Netlist(released_path)
-patched = Netlist(patched_path)
-layout = Netlist(layout_path)
-released_ends = released.endpoints()
-patched_ends = patched.endpoints()
-
 # The change acts only in the first core cycle of a decoder-side reset, with
 # the core out of reset, so half of the runs are drawn in that cycle
 def reset_cycle_leaves(generator):
@@ -271,8 +277,33 @@ def reset_cycle_leaves(generator):
                        (("pin", "u_reset.u_core_dmp_sync.stage[1]", "QN"), False)):
         value = generator.getrandbits(WIDTH) & ~half
         leaves[leaf] = value | half if ones else value
+    leaves[("port", "scan_en")] = 0
     return leaves
 
+
+if COMPARING:
+    compared = Netlist(compared_path)
+    patched = Netlist(patched_path)
+    compared_ends = compared.endpoints()
+    patched_ends = patched.endpoints()
+    differing = set()
+    for seed in (21, 22):
+        generator = random.Random(seed)
+        leaves = reset_cycle_leaves(generator)
+        differing |= set(compare(Simulation(compared, leaves, generator), Simulation(patched, leaves, generator),
+                                 compared_ends, patched_ends))
+    missing = sorted(key for key in patched_ends if key not in compared_ends)
+    print(f"eco1_patch: {compared_path} against {patched_path}: {len(patched_ends)} endpoints, "
+          f"{len(differing)} differ, {len(missing)} missing")
+    for key in sorted(differing)[:20] + missing[:20]:
+        print(f"  differs {':'.join(key[1:])}")
+    sys.exit(1 if differing or missing else 0)
+
+released = Netlist(released_path)
+patched = Netlist(patched_path)
+layout = Netlist(layout_path)
+released_ends = released.endpoints()
+patched_ends = patched.endpoints()
 
 generator = random.Random(1)
 leaves = reset_cycle_leaves(generator)
@@ -282,6 +313,18 @@ for net in list(released.driver):
     released_sim.value(net)
 for net in list(patched.driver):
     patched_sim.value(net)
+
+# The layout's repair can give a released net name another function (an
+# inverter moved across it), so a released net is taken only where the
+# layout's net of that name has the same value
+layout_sim = Simulation(layout, leaves, generator)
+original_sim = released_sim
+
+
+def same_in_layout(net):
+    return (net in layout.driver and layout.driver[net] == released.driver.get(net)
+            and layout_sim.value(net) == original_sim.values[net])
+
 
 new_registers = sorted({key[1] for key in patched_ends if key not in released_ends})
 dropped = sorted({key[1] for key in released_ends if key not in patched_ends})
@@ -338,7 +381,6 @@ def feeding(endpoints):
 # where it makes endpoints agree and breaks none
 drives = []
 remaining = set(changed)
-original_sim = released_sim
 tried = set()
 ends_of_net = defaultdict(list)
 for key, (_, _, net) in released_ends.items():
@@ -346,7 +388,7 @@ for key, (_, _, net) in released_ends.items():
 for attempt in range(4):
     counts = feeding(remaining)
     order = sorted((net for net in counts if counts[net] >= 2 and net not in tried
-                    and layout.driver.get(net) == released.driver[net]), key=lambda net: (-counts[net], net))
+                    and same_in_layout(net)), key=lambda net: (-counts[net], net))
     improved = False
     for net in order[:30]:
         tried.add(net)
@@ -382,7 +424,7 @@ for net, _ in drives:
     stale |= fanout_nets(net) | {net}
 by_shape = {}
 for net in released_sim.values:
-    if released.leaf(net) is not None or layout.driver.get(net) != released.driver.get(net) or net in stale:
+    if released.leaf(net) is not None or net in stale or not same_in_layout(net):
         continue
     by_shape.setdefault(original_sim.shapes[net], net)
 

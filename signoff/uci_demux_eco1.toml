@@ -35,8 +35,8 @@ reason = "the gates of the released next-state cones of entry_discard and polar_
 # Targets of the change
 # ============================================================================
 
-# The netlist change copies 140 gates and adds 4 registers. Repair of the new
-# paths may add buffers and gates, up to 116 more. It replaces 32 released
+# The netlist change copies 142 gates and adds 4 registers. Repair of the new
+# paths may add buffers and gates, up to 114 more. It replaces 32 released
 # cells; released cells are locked and keep their size, and none may move.
 # Each new cell brings about two nets and touches one released net.
 [[goal]]
