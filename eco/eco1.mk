@@ -23,7 +23,8 @@ RELEASE_DEF_SHA256 := 4b9fe3e2196d17e44f3dcdc2ef3c0369893c56e448e3ad0844cfe69663
 ECO1_RUNS := +test=reset_dec_polar +test=reset_release +test=reset_dec_turn +test=reset_dec_turn_started \
              +test=reset_dec_take +test=reset_dec_last_beat
 
-.PHONY: eco1-sources eco1-synth eco1-change eco1 eco1-report eco1-bench-sim eco1-bench-released release-check eco1-signoff eco1-own-checks eco1-reset-xcheck \
+.PHONY: eco1-sources eco1-synth eco1-change eco1 eco1-report eco1-bench-sim eco1-bench-released release-check \
+        eco1-release eco1-signoff eco1-own-checks eco1-reset-xcheck \
         eco1-views eco1-views-check
 
 # ============================================================================
@@ -157,10 +158,17 @@ release-check: final
 	  || { echo "release-check: FAIL: $(CHANGED).def is not the release-1.0 layout"; sha256sum $(CHANGED).def; exit 1; }
 	@echo "release-check: $(CHANGED).def is the release-1.0 layout"
 
+# The sign-off command compares a release run with the committed record and
+# writes no record in it, so the record comes from this run and the release
+# run (make eco1-release) follows once that record is committed
 eco1-signoff: release-check
 	$(MAKE) eco1
-	signoff run $(ECO1_SIGNOFF) --release --record --out $(BUILD)/signoff/eco1 -j $(SIGNOFF_JOBS)
+	signoff run $(ECO1_SIGNOFF) --record --out $(BUILD)/signoff/eco1 -j $(SIGNOFF_JOBS)
 	$(MAKE) eco1-own-checks
+
+eco1-release: release-check
+	$(MAKE) eco1
+	signoff run $(ECO1_SIGNOFF) --release --out $(BUILD)/signoff/eco1_release -j $(SIGNOFF_JOBS)
 
 # The closure run's own checks on the ECO layout and the patched RTL
 eco1-own-checks: eco1-reset-xcheck
