@@ -188,7 +188,8 @@ eco1-reset-xcheck: $(ECO1_DESIGN)
 # ============================================================================
 
 ECO1_VIEW_VARS = FINAL=$(ECO1_DIR)/final/$(TOP) CHANGED=$(ECO1_DIR)/final/$(TOP) \
-                 VIEWS_DIR=$(ECO1_DIR)/views CHECKS_DIR=$(ECO1_DIR)/checks
+                 VIEWS_DIR=$(ECO1_DIR)/views CHECKS_DIR=$(ECO1_DIR)/checks \
+                 CHECK_CLOCK_DEF=$(ECO1_DIR)/final/$(TOP).def
 
 eco1-views:
 	@test -e $(ECO1_DIR)/final/$(TOP).odb || { echo "eco1-views: no ECO database; run make eco1"; exit 1; }
