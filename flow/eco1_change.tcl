@@ -368,7 +368,7 @@ set chains [lmap line $chains {lrange $line 0 end-1}]
 set channel [open $::env(FLOW_CHAINS) w]
 puts $channel "# [file tail $::env(FLOW_CHAINS)] : scan chains after ECO 1, walked by flow/eco1_change.tcl"
 puts $channel "# input -> output, domain, scan flops, lockup latches after that many flops"
-puts $channel [join $chains \n]
+puts $channel [join [lmap line $chains {join $line " "}] \n]
 close $channel
 puts "eco1: [llength $chains] chains of $chained scan flops"
 
