@@ -32,6 +32,11 @@ The block uses M1 to M7 for signals, except one M7 track in three, which is
 left to the SoC bus (section 6). M7 also carries thin supply straps on the
 block's own tracks. M8 and M9 carry only the block's supply mesh.
 
+Release 1.1 is release 1.0 with ECO 1, an engineering change on the routed
+database that corrects which slots a decoder-side reset discards. Section 11
+gives what it changes for the integrator. The figures of sections 2 to 10
+are those of release 1.0 unless a figure names a run of release 1.1.
+
 Each figure below names the layout or run that gave it. The *layout of commit
 dc4f26f* is the one that ``make final`` builds at that commit, with the
 engineering-change stage for scan shift hold. The figures of the project's
@@ -627,4 +632,38 @@ Clock to output, late           +0.7        +0.3
 Clock to output, early          -0.6        -0.3
 Reset to output, late           +0.4        +0.2
 ==============================  ==========  ==========
+
+----------------------------------------------------------------------------
+11  Changes in release 1.1
+----------------------------------------------------------------------------
+
+Release 1.1 changes the function of the block only at a decoder-side reset.
+A slot that had not started on either east port when ``rst_dec_n`` was
+asserted now comes out whole on both ports or on neither, and a slot that
+had started on one port is discarded from both (section 7.2 of the
+Pipsissewa-UCIDM Port Interface, section 2.6 of the Pipsissewa-UCIDM
+Specification). Release 1.0 could send such a slot's LDPC part without its
+polar part, or after its abort beat. Decoders need no change.
+
+The ports, pins, pin order, outline, power grid and the reserved M7 tracks
+are those of release 1.0, as the sign-off command's frozen check confirms.
+The ECO added 193 cells and removed 32, moved and resized no released
+cell, and routed 187 nets again. Four registers were added to
+CLK_CORE and stitched into its scan chains, which keep their ends: the
+chains from ``scan_in[13]`` and ``scan_in[14]`` grew from 841 to 842 and 844
+flops, and the 32 chains hold 25,966 scan flops.
+
+The hand-off views must be taken again from the release-1.1 database
+(``make eco1-views``). Against release 1.0, the abstract differs only in its
+M7 obstructions (98 rectangles added and 10 removed, of 7,489), the timing
+models in three figures each, and the offset table by 0.1 ps in the mean
+CLK_CORE arrival. ``make eco1-views-check`` passes on them: 1,992 arcs per
+corner, worst difference 0.3 ps (run ``eco1_e2``).
+
+Two margins at the ports fell. With the flow's extraction, the bounded
+paths from ``rst_dec_n`` to ``polar_valid`` and ``ldpc_valid`` have 41.5 and
+48.5 ps left at SS (82.7 ps in release 1.0), and the one from
+``rst_core_n`` to ``dmp_ready`` 131.1 ps (142.3 ps). The whole sign-off run of
+release 1.1 (``eco1_e4``) had not ended when this datasheet was written, so
+no sign-off figure of release 1.1 is given here.
 

@@ -25,7 +25,7 @@ ECO1_RUNS := +test=reset_dec_polar +test=reset_release +test=reset_dec_turn +tes
 
 .PHONY: eco1-sources eco1-synth eco1-change eco1 eco1-report eco1-bench-sim eco1-bench-released release-check \
         eco1-release eco1-signoff eco1-own-checks eco1-reset-xcheck \
-        eco1-views eco1-views-check
+        eco1-views eco1-views-check eco1-picture
 
 # ============================================================================
 # Patched copy
@@ -197,6 +197,10 @@ eco1-views:
 
 eco1-views-check:
 	$(MAKE) --no-print-directory views-check $(ECO1_VIEW_VARS)
+
+# The picture of the README, from the ECO layout
+eco1-picture:
+	$(MAKE) --no-print-directory picture FINAL=$(ECO1_DIR)/final/$(TOP)
 
 .DEFAULT_GOAL := $(eco1_default_goal)
 
