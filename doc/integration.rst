@@ -663,7 +663,28 @@ corner, worst difference 0.3 ps (run ``eco1_e2``).
 Two margins at the ports fell. With the flow's extraction, the bounded
 paths from ``rst_dec_n`` to ``polar_valid`` and ``ldpc_valid`` have 41.5 and
 48.5 ps left at SS (82.7 ps in release 1.0), and the one from
-``rst_core_n`` to ``dmp_ready`` 131.1 ps (142.3 ps). The whole sign-off run of
-release 1.1 (``eco1_e4``) had not ended when this datasheet was written, so
-no sign-off figure of release 1.1 is given here.
+``rst_core_n`` to ``dmp_ready`` 131.1 ps (142.3 ps). The figures that
+the integrator uses are given below for both releases, from the sign-off
+runs ``signoff_d3`` (release 1.0) and ``eco1_e4`` (release 1.1).
+
+===================================  ==================  ==================
+Figure                               Release 1.0         Release 1.1
+===================================  ==================  ==================
+Setup slack, func, SS                +29.5 ps            +29.5 ps
+Hold slack, func and scan_shift, FF  +8.9 ps             +5.9 ps
+Reset to valid, bounded, SS          +78.9 ps            +45.0 ps
+Port register skew, CLK_DMP, SS      1.3 ps              1.3 ps
+Port register skew, CLK_DEC, SS      6.6 ps              6.6 ps
+SCAN_CLK mean arrival, SS and FF     433.4 and 287.8 ps  433.4 and 287.8 ps
+Clock slew, TT                       25.3 ps             25.3 ps
+Power, workload at TT (estimate)     184.3 mW            184.3 mW
+Static IR drop, VDD and VSS          2.28% and 2.12%     2.28% and 2.12%
+Cells placed                         107,488             107,649
+===================================  ==================  ==================
+
+The release-1.1 hold minimum is the scan link out of the new register
+``prior_ldpc_begun[1]``, inside the block. The reset-to-valid figure is the
+sign-off command's worst output setup slack in ``func`` at SS, from
+``rst_core_n`` to ``polar_valid`` in release 1.0 and from ``rst_dec_n`` to
+``polar_valid`` in release 1.1.
 

@@ -92,8 +92,9 @@ Section 2.6 of the Pipsissewa-UCIDM Specification gives the corrected rule.
 On the patched copy, ``make eco1-bench-sim`` passes all 18 runs, and the
 sign-off command's function checks on the ECO configuration pass: lock,
 design, bench (18 items), coverage (lines 98.7%, branches 97.4%) and mutants
-(the two survivors of release 1.0, control 100%), run ``eco1_function`` of
-``runs/runs.csv``.
+(the two survivors of release 1.0, control 100%), in a run with ``--only``
+on the working tree before the layout, and again in the whole run of
+section 7.
 
 4. Review of the corrected rule
 ===============================
@@ -192,14 +193,61 @@ Nets routed again           187          the layout stage's record
 =======================
 
 Run ``eco1_e4`` is ``make eco1-signoff SIGNOFF_JOBS=4`` from a clean clone
-of commit 9cb4b79 with ``build/`` an empty link, started at 09:21 on
-2026-12-21. It rebuilt release 1.0 (``release-check`` passed), applied the
-change with the same ECO DEF as run ``eco1_e2`` (SHA-256 55e1f3c0...), and
-started the whole sign-off with ``--record``. When this record was written,
-these checks had passed: lock, size, structure, design, frozen (with the 32
-excepted cells), LVS, equiv (every register's next state proved equal to
-the patched synthesis), coverage, bench, rtl, crossings, gatesim and power.
-The other checks and the own checks had not ended.
+of commit 9cb4b79 with ``build/`` an empty link, from 09:21 to 11:57 (9,327 s) on
+2026-12-21. It rebuilt release 1.0 (``release-check``: the change stage's DEF
+has the SHA-256 4b9fe3e2... of run ``signoff_d3``), applied the change with
+the same ECO DEF as run ``eco1_e2`` (SHA-256 55e1f3c0...), ran the whole
+sign-off of ``signoff/uci_demux_eco1.toml`` with ``--record``, and then the
+own checks on the ECO layout. Its sign-off lines are below.
+
+::
+
+   PASS  frozen       6 of 6 items passed, 443 s
+           note: placement: frozen.except allows 32 changes
+   PASS  equiv        6 of 6 items passed, 1338 s
+   PASS  slack        39 of 39 items passed, 4856 s
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_slot_cycles=4451 bench_input_stall_cycles=0 synth_cells=98330
+     die_area_um2=87370 core_area_um2=84783 cell_area_um2=18293 wire_length_um=1.307e+06
+     power_mw=184.28 period_ns=0.9042 setup_slack_ns=0.029497 hold_slack_ns=0.005891
+     timed_endpoints=1.0999e+05 exceptions=19 excepted_endpoints=1408 max_delays_ns=0.9
+   SIGNOFF PASS uci_demux_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every other check passed too: lock, design, bench (18 items, the corner-turn
+cases inside reset_dec), coverage (lines 98.66%, branches 97.43%), mutants
+(93.3% and 100%, the two survivors of release 1.0), gatesim (24 of 24), size,
+rtl, structure, crossings, placement, macros, grid, routing (no router
+violation), power (184.3 mW at TT, estimate), IR (2.28% VDD and 2.12% VSS,
+estimates), DRC, LVS, corners, parasitics, clocks, electrical, sdc,
+constrained and exceptions. The kit has no antenna rules, and no view,
+hardened block or fault entry is listed. The frozen check counts 193 cells
+added, 32 removed, none resized or moved, and 406 nets rerouted, all within
+the configuration's goals. It counts every net whose wiring differs, where
+the layout stage's record counts 187 released nets that the edits touched.
+
+The slack figures are below, in ps, with release 1.0's run ``signoff_d3``.
+
+=====================  =========  =========  ===========  ===========
+Mode and check         SS 1.0     SS 1.1     FF 1.0       FF 1.1
+=====================  =========  =========  ===========  ===========
+func setup             +29.5      +29.5      +214.6       +194.0
+func hold              +27.2      +21.2      +8.9         +5.9
+scan_shift setup       +4,784.5   +4,784.3   +4,887.7     +4,887.6
+scan_shift hold        +27.2      +21.2      +8.9         +5.9
+=====================  =========  =========  ===========  ===========
+
+The hold minimum in both modes is the new scan link from
+``prior_ldpc_begun[1]`` into ``entry_generation[0]`` (section 8). The port
+register skews are 1.3 ps (CLK_DMP) and 6.6 ps (CLK_DEC) at SS, and SCAN_CLK
+16.2 ps with a mean arrival of 433.4 ps, as in release 1.0.
+
+The own checks passed on the ECO layout: the clock check (insertion and
+skew as in section 8, and the offset table within 10.7 ps at SS and 7.8 ps
+at FF), hold cells 1.71% of the cell area, SLVT 7.15% of the cells,
+utilization 52.2%, the scan shift simulation through all 32 chains of the
+ECO's chains table, and the four-state reset check on the patched RTL and on
+its synthesized netlist.
 
 8. Before and after
 ===================

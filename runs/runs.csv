@@ -32,3 +32,4 @@ scan_relays_signoff,closure.rst,signoff,29.5,,8.9,,,18274.7,sign-off slack and e
 signoff_d2,closure.rst,signoff,,,,,,18274.7,make signoff from a clean clone of commit dc4f26f: lock size structure design equiv lvs pass; killed at 20:38 when the machine ran out of memory
 signoff_d3,closure.rst,signoff,29.5,0,8.9,0,0,18274.7,make signoff from a clean clone of commit 6c640a0 (layout of commit dc4f26f byte for byte): SIGNOFF PASS 28 checks; own checks pass
 eco1_e2,eco1.rst,eco,23.6,,5.9,,0,,make eco1-signoff from a clean clone of commit 6df599f: release 1.0 rebuilt with the same DEF and ECO 1 applied (193 cells added, 32 removed); the sign-off command refused --release with --record; its ECO layout gave make eco1-report (flow extraction), eco1-views and eco1-views-check
+eco1_e4,eco1.rst,signoff,29.5,0,5.9,0,0,18293.0,make eco1-signoff from a clean clone of commit 9cb4b79: release 1.0 rebuilt with the same DEF, ECO 1 applied (ECO DEF as eco1_e2); SIGNOFF PASS uci_demux_eco1 29 checks with --record; own checks on the ECO layout
