@@ -688,3 +688,11 @@ sign-off command's worst output setup slack in ``func`` at SS, from
 ``rst_core_n`` to ``polar_valid`` in release 1.0 and from ``rst_dec_n`` to
 ``polar_valid`` in release 1.1.
 
+Both hold figures are those of the block timed alone, with its clock ports
+driven as the signed-off constraints state. Inside a top, the clock that
+reaches the ports has the top's slew and the top's wiring, and internal hold
+can come out lower than alone. The timing models carry no internal path, so
+a top that keeps less than the block's hold margin between its clock and the
+model's should time the block flat with its parasitics (section 10) before
+it counts on the +5.9 ps.
+

@@ -172,6 +172,8 @@ SHA-256 of its change stage's DEF (4b9fe3e2...) and applied the same change.
   hand, the simulation passed through all 32 chains. Commit 9cb4b79 writes the
   table plainly, and its layout is otherwise the same.
 - ``eco1_e4``, commit 9cb4b79: the run that decides, section 7.
+- ``eco1_r5``, commit 8079a2b, which holds the record of ``eco1_e4``:
+  ``make eco1-release``, the sign-off with ``--release`` (section 7).
 
 The change itself, as the layout stage and the sign-off command's frozen
 check count it, is given below.
@@ -249,6 +251,37 @@ utilization 52.2%, the scan shift simulation through all 32 chains of the
 ECO's chains table, and the four-state reset check on the patched RTL and on
 its synthesized netlist.
 
+The release run
+---------------
+
+Run ``eco1_r5`` is ``make eco1-release SIGNOFF_JOBS=4`` from a clean clone
+of commit 8079a2b, which records run ``eco1_e4``, with the lock copied in
+(no file changed) and ``build/`` an empty link, from 12:41 to 17:00 (15,488
+s) on 2026-12-21. It rebuilt release 1.0 with the same SHA-256 of the change
+stage's DEF (4b9fe3e2...), applied the change with the same ECO DEF
+(55e1f3c0...), and ran the whole sign-off of ``signoff/uci_demux_eco1.toml``
+with ``--release``, which applies the release bars and compares the run's
+figures with the committed record. Its closing lines are below.
+
+::
+
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_slot_cycles=4451 bench_input_stall_cycles=0 synth_cells=98330
+     die_area_um2=87370 core_area_um2=84783 cell_area_um2=18293 wire_length_um=1.307e+06
+     power_mw=184.28 period_ns=0.9042 setup_slack_ns=0.029497 hold_slack_ns=0.005891
+     timed_endpoints=1.0999e+05 exceptions=19 excepted_endpoints=1408 max_delays_ns=0.9
+   SIGNOFF PASS uci_demux_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The figures equal those of run ``eco1_e4``, and every check of that run
+passed again, with ``record`` now compared (17 items). Four checks had
+nothing to judge: the kit has no antenna rules, and no view, hardened block
+or fault entry is listed. The ``rtl`` check settled 113 of its 81,258
+compare points by 20,000 random cycles rather than by proof; DRC ran on 185
+of the die's 925 windows. The target runs no own checks; those of run
+``eco1_e4`` were made on the same ECO DEF.
+
 8. Before and after
 ===================
 
@@ -310,10 +343,11 @@ in three figures each, and the offset table by 0.1 ps in the mean arrival.
 10. What failed or went unchecked
 =================================
 
-- The sign-off command's ``--release`` run was not made. The command refuses
-  it with ``--record`` and compares a release with the committed record, so
-  it needs a second whole run of about 2.6 hours after the record of run
-  ``eco1_e4`` is committed (``make eco1-release``).
+- The sign-off command refuses ``--release`` together with ``--record``, so
+  the decisive target (``make eco1-signoff``) records and runs the own
+  checks, and a second whole run (``make eco1-release``, run ``eco1_r5``)
+  applies the release bars against the committed record. Both passed, on
+  the same ECO DEF, but no single run did both.
 - The netlist change was found by random simulation, and checked before the
   layout by a proof with registers matched by their settled values. Only the
   sign-off command's equiv check proves it register by register.

@@ -33,3 +33,4 @@ signoff_d2,closure.rst,signoff,,,,,,18274.7,make signoff from a clean clone of c
 signoff_d3,closure.rst,signoff,29.5,0,8.9,0,0,18274.7,make signoff from a clean clone of commit 6c640a0 (layout of commit dc4f26f byte for byte): SIGNOFF PASS 28 checks; own checks pass
 eco1_e2,eco1.rst,eco,23.6,,5.9,,0,,make eco1-signoff from a clean clone of commit 6df599f: release 1.0 rebuilt with the same DEF and ECO 1 applied (193 cells added, 32 removed); the sign-off command refused --release with --record; its ECO layout gave make eco1-report (flow extraction), eco1-views and eco1-views-check
 eco1_e4,eco1.rst,signoff,29.5,0,5.9,0,0,18293.0,make eco1-signoff from a clean clone of commit 9cb4b79: release 1.0 rebuilt with the same DEF, ECO 1 applied (ECO DEF as eco1_e2); SIGNOFF PASS uci_demux_eco1 29 checks with --record; own checks on the ECO layout
+eco1_r5,eco1.rst,signoff,29.5,0,5.9,0,0,18293.0,make eco1-release from a clean clone of commit 8079a2b (record of eco1_e4 committed): release 1.0 rebuilt with the same DEF, ECO 1 applied (ECO DEF as eco1_e4); SIGNOFF PASS uci_demux_eco1 30 checks with --release, record compared
