@@ -206,3 +206,4 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/counts $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/shift \
 	       $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/equiv $(STAMPS)
 -include eco/eco1.mk
+-include eco/eco2.mk

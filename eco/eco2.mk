@@ -1,0 +1,69 @@
+# ----------------------------------------------------------------------------
+# eco2.mk : ECO 2 on the release-1.1 layout
+# ----------------------------------------------------------------------------
+
+ifndef eco2_included
+eco2_included := 1
+
+eco2_default_goal := $(.DEFAULT_GOAL)
+
+ECO2_DIR      := $(BUILD)/eco2
+ECO2_SRC      := $(ECO2_DIR)/src
+ECO2_DESIGN   := $(ECO2_DIR)/design.json
+ECO2_PATCHES  := eco/eco1_rtl.patch eco/eco1_bench.patch eco/eco2_rtl.patch eco/eco2_bench.patch
+ECO2_SIGNOFF  := signoff/$(TOP)_eco2.toml
+
+# Directed runs of the twice-patched bench beyond its twelve, in the probe
+# wrapper: those of ECO 1 and those of ECO 2
+ECO2_RUNS ?= $(ECO1_RUNS)
+
+.PHONY: eco2-sources eco2-bench-sim eco2-bench-released
+
+# ============================================================================
+# Twice-patched copy
+# ============================================================================
+
+ECO2_SOURCE_INPUTS := $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/* tests/xcheck/*)) design.json tests/cases/slot_cases.svh \
+                      $(ECO2_PATCHES) scripts/eco1_design.py scripts/reset_xcheck.py
+
+$(eval $(call stamp_rule,eco2_sources,$(ECO2_SOURCE_INPUTS)))
+
+eco2-sources: $(ECO2_DESIGN)
+
+# The locked RTL and bench are copied, ECO 1's patches are applied and then
+# ECO 2's; a hunk that fails stops
+$(ECO2_DESIGN): $(STAMPS)/eco2_sources.sha256
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)/scripts $(ECO2_SRC)/tests/cases
+	cp -r rtl tb design.json $(ECO2_SRC)/
+	cp scripts/reset_xcheck.py $(ECO2_SRC)/scripts/
+	cp -r tests/xcheck $(ECO2_SRC)/tests/
+	cp tests/cases/slot_cases.svh $(ECO2_SRC)/tests/cases/
+	for patch in $(ECO2_PATCHES); do \
+	  patch -d $(ECO2_SRC) -p1 --batch --forward < $$patch || exit 1; \
+	done
+	python3 scripts/eco1_design.py $(ECO2_SRC) $@
+
+# The twice-patched bench's runs, with the directed runs in the probe wrapper
+eco2-bench-sim: $(ECO2_DESIGN)
+	$(MAKE) --no-print-directory -C $(ECO2_SRC) -f $(CURDIR)/tools/bench.mk bench-sim \
+	  BUILD=$(abspath $(ECO2_DIR)) PROBE_BENCH_RUNS="$(ECO2_RUNS)"
+
+# The same runs on the release-1.1 RTL (release 1.0 with ECO 1's patches and
+# ECO 2's bench patch): the failing runs of the ECO's record
+ECO2_RELEASED := $(ECO2_DIR)/released
+
+eco2-bench-released:
+	rm -rf $(ECO2_RELEASED)
+	mkdir -p $(ECO2_RELEASED)/tests/cases
+	cp -r rtl tb design.json $(ECO2_RELEASED)/
+	cp tests/cases/slot_cases.svh $(ECO2_RELEASED)/tests/cases/
+	for patch in eco/eco1_rtl.patch eco/eco1_bench.patch eco/eco2_bench.patch; do \
+	  patch -d $(ECO2_RELEASED) -p1 --batch --forward < $$patch || exit 1; \
+	done
+	$(MAKE) --no-print-directory -C $(ECO2_RELEASED) -f $(CURDIR)/tools/bench.mk bench-sim \
+	  BUILD=$(abspath $(ECO2_RELEASED)) PROBE_BENCH_RUNS="$(ECO2_RUNS)"
+
+.DEFAULT_GOAL := $(eco2_default_goal)
+
+endif
