@@ -15,7 +15,11 @@ ECO2_SIGNOFF  := signoff/$(TOP)_eco2.toml
 
 # Directed runs of the twice-patched bench beyond its twelve, in the probe
 # wrapper: those of ECO 1 and those of ECO 2
-ECO2_RUNS ?= $(ECO1_RUNS)
+ECO2_RUNS := $(ECO1_RUNS) +test=late_tile_take +test=late_tile_take_control \
+             +test=tag_generation_wrap +test=tag_generation_wrap_control +test=tag_generation_wrap_no_reset \
+             +test=tag_queue_overrun +test=tag_queue_overrun_control +test=tag_queue_overrun_no_reset \
+             +test=turn_unstarted_ahead +test=turn_unstarted_ahead_control \
+             +test=contributions +test=config_index +test=stall_limits
 
 .PHONY: eco2-sources eco2-bench-sim eco2-bench-released
 
