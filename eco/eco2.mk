@@ -19,7 +19,14 @@ ECO2_RUNS := $(ECO1_RUNS) +test=late_tile_take +test=late_tile_take_control \
              +test=tag_generation_wrap +test=tag_generation_wrap_control +test=tag_generation_wrap_no_reset \
              +test=tag_queue_overrun +test=tag_queue_overrun_control +test=tag_queue_overrun_no_reset \
              +test=turn_unstarted_ahead +test=turn_unstarted_ahead_control \
+             +test=illegal_take +test=illegal_take_control \
              +test=contributions +test=config_index +test=stall_limits
+
+# Sweeps of the review of the corrected rule, in a wrapper of their own that
+# reads the twice-patched RTL: a reset in each cycle around every release and
+# take, with either port, both or neither stalled
+ECO2_REVIEW_RUNS := +test=review_ldpc +test=review_polar +test=review_both +test=review_ready \
+                    +test=review_hold_workload
 
 .PHONY: eco2-sources eco2-bench-sim eco2-bench-released
 
@@ -52,9 +59,14 @@ $(ECO2_DESIGN): $(STAMPS)/eco2_sources.sha256
 eco2-bench-sim: $(ECO2_DESIGN)
 	$(MAKE) --no-print-directory -C $(ECO2_SRC) -f $(CURDIR)/tools/bench.mk bench-sim \
 	  BUILD=$(abspath $(ECO2_DIR)) PROBE_BENCH_RUNS="$(ECO2_RUNS)"
+	for run in $(patsubst +test=%,%,$(ECO2_REVIEW_RUNS)); do \
+	  $(MAKE) --no-print-directory -C $(ECO2_SRC) -f $(CURDIR)/tools/bench.mk bench-sim-one BUILD=$(abspath $(ECO2_DIR)) \
+	    TEST=$$run PROBE=1 PROBE_BENCH_FILE=tb/uci_demux_review_tb.sv PROBE_BENCH_TOP=uci_demux_review_tb || exit 1; \
+	done
 
 # The same runs on the release-1.1 RTL (release 1.0 with ECO 1's patches and
-# ECO 2's bench patch): the failing runs of the ECO's record
+# ECO 2's bench patch), with a probe wrapper of its own since the release's
+# slot state has other names: the failing runs of the ECO's record
 ECO2_RELEASED := $(ECO2_DIR)/released
 
 eco2-bench-released:
@@ -66,7 +78,8 @@ eco2-bench-released:
 	  patch -d $(ECO2_RELEASED) -p1 --batch --forward < $$patch || exit 1; \
 	done
 	$(MAKE) --no-print-directory -C $(ECO2_RELEASED) -f $(CURDIR)/tools/bench.mk bench-sim \
-	  BUILD=$(abspath $(ECO2_RELEASED)) PROBE_BENCH_RUNS="$(ECO2_RUNS)"
+	  BUILD=$(abspath $(ECO2_RELEASED)) PROBE_BENCH_RUNS="$(ECO2_RUNS)" \
+	  PROBE_BENCH_FILE=tb/uci_demux_probe_released_tb.sv
 
 .DEFAULT_GOAL := $(eco2_default_goal)
 
