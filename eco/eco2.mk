@@ -28,6 +28,10 @@ ECO2_RUNS := $(ECO1_RUNS) +test=late_tile_take +test=late_tile_take_control \
 ECO2_REVIEW_RUNS := +test=review_ldpc +test=review_polar +test=review_both +test=review_ready \
                     +test=review_hold_workload
 
+# Early forwarding against the length of the slot before, in a wrapper that
+# samples only the input side, on every release
+ECO2_INPUT_RUNS := +test=early_count +test=early_count_control
+
 .PHONY: eco2-sources eco2-bench-sim eco2-bench-released
 
 # ============================================================================
@@ -63,6 +67,10 @@ eco2-bench-sim: $(ECO2_DESIGN)
 	  $(MAKE) --no-print-directory -C $(ECO2_SRC) -f $(CURDIR)/tools/bench.mk bench-sim-one BUILD=$(abspath $(ECO2_DIR)) \
 	    TEST=$$run PROBE=1 PROBE_BENCH_FILE=tb/uci_demux_review_tb.sv PROBE_BENCH_TOP=uci_demux_review_tb || exit 1; \
 	done
+	for run in $(patsubst +test=%,%,$(ECO2_INPUT_RUNS)); do \
+	  $(MAKE) --no-print-directory -C $(ECO2_SRC) -f $(CURDIR)/tools/bench.mk bench-sim-one BUILD=$(abspath $(ECO2_DIR)) \
+	    TEST=$$run PROBE=1 PROBE_BENCH_FILE=tb/uci_demux_input_probe_tb.sv PROBE_BENCH_TOP=uci_demux_input_probe_tb || exit 1; \
+	done
 
 # The same runs on the release-1.1 RTL (release 1.0 with ECO 1's patches and
 # ECO 2's bench patch), with a probe wrapper of its own since the release's
@@ -79,7 +87,13 @@ eco2-bench-released:
 	done
 	$(MAKE) --no-print-directory -C $(ECO2_RELEASED) -f $(CURDIR)/tools/bench.mk bench-sim \
 	  BUILD=$(abspath $(ECO2_RELEASED)) PROBE_BENCH_RUNS="$(ECO2_RUNS)" \
-	  PROBE_BENCH_FILE=tb/uci_demux_probe_released_tb.sv
+	  PROBE_BENCH_FILE=tb/uci_demux_probe_released_tb.sv; \
+	status=$$?; \
+	for run in $(patsubst +test=%,%,$(ECO2_INPUT_RUNS)); do \
+	  $(MAKE) --no-print-directory -C $(ECO2_RELEASED) -f $(CURDIR)/tools/bench.mk bench-sim-one BUILD=$(abspath $(ECO2_RELEASED)) \
+	    TEST=$$run PROBE=1 PROBE_BENCH_FILE=tb/uci_demux_input_probe_tb.sv PROBE_BENCH_TOP=uci_demux_input_probe_tb || status=1; \
+	done; \
+	exit $$status
 
 .DEFAULT_GOAL := $(eco2_default_goal)
 

@@ -1,4 +1,4 @@
-diff --git a/rtl/corner_turn.sv b/rtl/corner_turn.sv
+diff -ruN a/rtl/corner_turn.sv b/rtl/corner_turn.sv
 --- a/rtl/corner_turn.sv
 +++ b/rtl/corner_turn.sv
 @@ -17,10 +17,14 @@
@@ -194,7 +194,44 @@ diff --git a/rtl/corner_turn.sv b/rtl/corner_turn.sv
    assign idle = (full == '0) && (abort_pending == 2'b00) && !stage_one.valid && !stage_two.valid
                  && !stage_three.valid && !stage_one.cut && !stage_two.cut && !stage_three.cut
                  && !tile_write.valid && !tile_write.cut;
-diff --git a/rtl/uci_demux.sv b/rtl/uci_demux.sv
+diff -ruN a/rtl/slot_config.sv b/rtl/slot_config.sv
+--- a/rtl/slot_config.sv
++++ b/rtl/slot_config.sv
+@@ -86,6 +86,7 @@
+   // once the slot before has no beat left.
+   logic        early;
+   logic        early_full;
++  logic        beats_known;
+   logic        early_armed;
+   logic        early_capture;
+   logic        early_begin;
+@@ -453,6 +454,7 @@
+       early <= 1'b0;
+       early_full <= 1'b0;
+       early_armed <= 1'b0;
++      beats_known <= 1'b0;
+     end else begin
+       if (take && beat_first) begin
+         early_armed <= early_capture;
+@@ -465,7 +467,16 @@
+       end else if ((state == CHECK) || receive_abort) begin
+         early <= 1'b0;
+       end
+-      if (early && take && !in_config && (beat_count == slot_beats - 12'd1)) begin
++      // The slot's length is written in its first RESIDUE cycle and still
++      // holds the last slot's before, while early beats already flow. The
++      // end is judged only once the length is this slot's, and also when
++      // every beat has been taken by then.
++      if ((state == WAIT_FIRST) || (state == WAIT_SECOND)) begin
++        beats_known <= 1'b0;
++      end else if (state == RESIDUE) begin
++        beats_known <= 1'b1;
++      end
++      if (early && beats_known && (beat_count + 12'(take && !in_config) >= slot_beats)) begin
+         early_full <= 1'b1;
+       end
+     end
+diff -ruN a/rtl/uci_demux.sv b/rtl/uci_demux.sv
 --- a/rtl/uci_demux.sv
 +++ b/rtl/uci_demux.sv
 @@ -256,6 +256,8 @@
