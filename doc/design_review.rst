@@ -15,7 +15,9 @@ rows DR-17 and DR-18 from directed runs written after the RTL freeze. Rows
 DR-19 to DR-26 come from ECO 1 on release 1.0. DR-19 and DR-20 are the fault
 that the ECO fixes. The others come from a review of the corrected discard
 rule, which worked concrete cases through it with no part in the change, and
-from the runs written for the ECO.
+from the runs written for the ECO. ECO 2 on release 1.1 wrote a run for each
+of DR-23 to DR-26 and fixed all four. Rows DR-27 to DR-30 come from its runs
+and from a second review of the corrected rule.
 Every finding below held for the plan, and the specification and the
 Pipsissewa-UCIDM Port Interface have been corrected for each. A row stays open
 until the test or run named in it exists and passes.
@@ -77,8 +79,9 @@ and status.
        cleared after reset, so every codeword starts from 0.
      - Two back-to-back slots with different CSI payloads against the
        reference model. Assertion on the count of contributions per position.
-     - Passes in run back_to_back. The assertion on contributions is not
-       written and stays open.
+     - Passes in run back_to_back. From release 1.2, run contributions
+       asserts the count at every position of 22 fields, and fails with 22
+       errors when the expected count of position 0 is raised by one.
    * - DR-4
      - A port completes a handshake after its reset has asserted, and a
        pointer reset from Gray 0111 to 0 can be sampled as 0011, which
@@ -216,8 +219,10 @@ and status.
        beat 1 makes the slot illegal.
      - Each reset inside the configuration beats with the demapper going on.
        Stray beat 1 and beats with index 2 or 3.
-     - Passes in run illegal. No case sends a beat with index 2 or 3, so that
-       part stays open.
+     - Passes in run illegal. From release 1.2, run config_index sends beats
+       with index 2 and 3 at the full demapper rate, while a slot waits for
+       beat 0 and in place of beat 1, and passes. No case sends one after
+       beat 1, for which the Port Interface gives no outcome.
    * - DR-16
      - Slot N still on the polar port while slot N + 1 is on the LDPC port.
        ``rst_dec_n`` then empties both FIFOs with N + 1's start beat, and the
@@ -319,37 +324,98 @@ and status.
        prior-slot flag reads begun, so the fault of DR-20 can come back two
        slots later. It needs small slots and a long LDPC stall.
      - medium
-     - None in ECO 1. Telling the two slots apart needs a slot count in each
-       tile, in the walker and the corner turn.
-     - No run. Found by reading.
-     - Open.
+     - The start state is kept by slot age in each entry, and every tile
+       carries the age of its slot, so a first beat marks only its own slot
+       (Specification section 2.6).
+     - Run late_tile_take and its control, with the late first beat asserted
+       in the wrapper and the new slot checked whole at the ports.
+     - Passes from release 1.2 (ECO 2). Fails on release 1.1 with 2 errors.
    * - DR-24
      - A polar tag waits while its entry is taken twice (polar port stalled,
        slots without UCI in between). The one-bit generation then matches
-       again, and the tag is judged by the newest slot of the entry.
+       again, and the tag is judged by the newest slot of the entry, so a
+       started slot's polar part leaves after the abort beat. Without a
+       reset the ports are not affected.
      - medium
-     - None in ECO 1.
-     - No run. Found by reading.
-     - Open.
+     - Each tag counts the releases of its entry up to three, and a tag
+       three or more releases old counts as started.
+     - Run tag_generation_wrap and its control, and the same traffic with no
+       reset (tag_generation_wrap_no_reset).
+     - Passes from release 1.2. Fails on release 1.1 with 1 error. The run
+       with no reset passes on both.
    * - DR-25
      - With the polar port stalled, three slots of one two-beat field each
        can be handed to polar rate recovery before the first is sent. The
-       two-place tag queue then overwrites its head.
+       two-place tag queue then overwrites its head, a started slot's polar
+       part leaves after the abort beat and a slot not started is split
+       across the ports. Without a reset the ports are not affected.
      - medium
-     - None in ECO 1.
-     - No run. Found by reading.
-     - Open.
+     - A slot's first field waits in the UCI walker while both tag places
+       are taken. The wait never occurs in the sustained run.
+     - Run tag_queue_overrun and its control, and the same traffic with no
+       reset (tag_queue_overrun_no_reset).
+     - Passes from release 1.2. Fails on release 1.1 with 2 errors. The run
+       with no reset passes on both.
    * - DR-26
      - A slot with no polar part whose tiles wait in the corner turn ahead of
-       those of a later slot that has begun on polar. The fix of DR-19
-       discards both from both ports, although no started slot lies ahead of
-       the first. Section 7.3 of the Port Interface holds, and the condition
-       of its section 7.2 on slots not started does not.
+       those of a later slot that has begun on polar, with no beat of the
+       slot ahead at a port. The fix of DR-19 discards both from both ports,
+       although no slot ahead of the first had started on a port, which the
+       condition of section 7.2 of the Port Interface on slots not started
+       does not allow.
      - low
-     - None: the corner turn drops tiles only in the order in which they
-       leave.
-     - No run. Found by reading.
-     - Open.
+     - A tile of a started slot is marked at the decision and dropped when it
+       is due, so the tiles of a slot not started ahead of it leave whole.
+       Only started slots are discarded.
+     - Run turn_unstarted_ahead and its control, checked at the ports.
+     - Passes from release 1.2. Fails on release 1.1 with 1 error.
+   * - DR-27
+     - A slot begun early that fails a later check, or a stray configuration
+       beat 0, counts as a take of its entry although no slot then holds it.
+       The generation and the prior-slot flags move, so the faults of DR-20
+       and DR-24 come back through an illegal slot.
+     - medium
+     - Ages count releases of the entry, not slot begins.
+     - Run illegal_take and its control, for a stray beat 0 and for a slot
+       cut by a late check.
+     - Passes from release 1.2. Fails on release 1.1 with 2 errors.
+   * - DR-28
+     - With the fix of DR-26, the LDPC decoder stalled on a started slot Z,
+       a slot P without UCI kept whole and a started slot Q behind it, the
+       abort beat after the reset comes before every beat of P, which is
+       older than the discarded Q. Section 5 of the Port Interface said that
+       an abort beat follows every beat of the earlier intact slots.
+     - low
+     - None in the RTL. The abort beat after a reset is the first beat on
+       each port (Port Interface section 7.2), and it cancels nothing of P,
+       which had not started. Section 5 of the Port Interface now states the
+       order after a reset.
+     - Run review_abort_order, written against the former wording of
+       section 5.
+     - Closed by the corrected Port Interface. The run is kept as written and
+       fails with 1 error, against the former wording.
+   * - DR-29
+     - A slot started early after a slot of two data beats (the smallest
+       legal slot), with its configuration beats apart and its data beats
+       back to back. The end of its early beats was judged against the
+       length of the slot before, so its last data beats were dropped as
+       beats outside a slot and the data walker waited for them for ever.
+     - high
+     - The end of an early slot is judged only once its own length is loaded,
+       and also when every beat was taken before that.
+     - Run early_count and its control in an input-side wrapper, over the
+       nine phases of CLK_DMP against CLK_CORE, with the deciding edge
+       asserted and every slot checked whole at the ports.
+     - Passes from release 1.2. Fails on releases 1.0 and 1.1 with 1 error.
+   * - DR-30
+     - The sustained run drawn from another seed (``workload`` with
+       ``+seed=504697117``) stalls the input for one CLK_DMP cycle, with a
+       slot figure of 4,483.
+     - low
+     - None in this release. The slot figure stays within 4,600, and the
+       cause is not yet known.
+     - The sustained run at that seed.
+     - Open. Fails with 1 error on releases 1.1 and 1.2.
 
 ----------------------------------------------------------------------------
 2  Open points and notes
@@ -372,7 +438,7 @@ run signoff_d3) passes shift hold at every corner (+8.9 ps at FF) and the
 scan port skew (16.2 ps at SS, 500 ps allowed), with 537 hold cells in the
 shift stage and 72 delay buffers in the change stage.
 
-Three rows pass with a part of their cover still missing. DR-3 has no
-assertion on the count of contributions per position, DR-15 has no case with
-a configuration beat of index 2 or 3, and DR-7 compared no columns of four
-banks, although the core came out taller than 340 um.
+One row passes with a part of its cover still missing: DR-7 compared no
+columns of four banks, although the core came out taller than 340 um. The
+covers that DR-3 and DR-15 lacked are the runs contributions and
+config_index of release 1.2.

@@ -425,9 +425,12 @@ the LDPC port can carry slot N + 1 while the polar port still carries slot N.
 
 An abort beat has ``*_abort`` high and every other field 0. It cancels the
 slot most recently started on that port, and a decoder with no slot in
-progress ignores it. An abort beat always follows every beat of the earlier
-intact slots on its port, and it precedes the next slot's start beat. Abort
-beats are sent only after a discard (section 7).
+progress ignores it. The abort beat of a cut slot follows every beat of the
+earlier intact slots on its port. After ``rst_dec_n`` or ``rst_core_n`` the
+abort beat is the first beat on the port (section 7.2), and every slot kept
+whole follows it, also one that is older than a discarded slot that had
+started only on the other port. An abort beat always precedes the next
+slot's start beat. Abort beats are sent only after a discard (section 7).
 
 ----------------------------------------------------------------------------
 6  Flow control and throughput
@@ -500,10 +503,9 @@ Reset              Effect
 ``rst_dec_n``      Both output FIFOs are emptied. Every slot that has started on
                    either east port is discarded and its banks are freed. A slot
                    whose first beat was already in an output FIFO, or in the
-                   register ahead of it, is discarded too. A slot accepted at
-                   ``dmp_*`` but not started can also be discarded, from both
-                   ports, while a started slot ahead of it still has beats in
-                   the block. Slots not yet accepted continue.
+                   register ahead of it, is discarded too. Every other legal slot
+                   accepted at ``dmp_*`` comes out whole on both ports, and
+                   slots not yet accepted continue.
 ``rst_core_n``     The core and all three FIFOs are emptied and every slot held
                    is lost. The block then drops beats up to the next beat 0.
 =================  ===============================================================
@@ -570,8 +572,8 @@ previous slot is still read         is read. A third slot waits at ``dmp_*`` (se
 Polar segments of one slot          Order free, normally the order of completion, each
                                     segment consecutive (section 4.3).
 LDPC and polar ports                Independent. Slot order holds on each port alone.
-Abort beat and beats of earlier     The abort beat follows them (section 5).
-slots
+Abort beat and beats of earlier     The abort beat of a cut slot follows them. After a reset
+slots                               the abort beat goes first (section 5).
 ==================================  ==========================================================
 
 ----------------------------------------------------------------------------

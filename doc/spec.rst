@@ -199,6 +199,15 @@ A slot started early can still fail a later check. It is then cut, and
 nothing leaves for it on either east port. The next slot starts at the first
 bank row past it.
 
+The length of a slot in LLR beats is known from its first derivation step
+onward, two cycles after its second configuration beat, while its first data
+beats can already have been forwarded. The end of a slot's early beats is
+judged only once its own length is loaded, and also when every beat was
+taken before that. Releases 1.0 and 1.1 judged it against the length of the
+slot before, so a slot that followed one of two data beats lost its last
+data beats and the data walker waited for them (run early_count). This
+holds from release 1.2.
+
 2.6  Discards
 =============
 
@@ -206,78 +215,100 @@ A reset of the decoder side discards every slot that has started on either
 east port (section 7.2 of the Pipsissewa-UCIDM Port Interface). The core
 decides in the first CLK_CORE cycle in which its copy of ``rst_dec_n`` is
 low. From that cycle both output FIFOs refuse writes until the reset has
-released, so nothing of a discarded slot is written after the decision, and
-the reset empties what the FIFOs already hold.
+released, and the corner turn loads no valid beat into its output register in that
+cycle, so nothing of a discarded slot is written after the decision. The
+reset empties what the FIFOs already hold.
 
-Inside the core a slot counts as started from the cycle in which its first
-beat is taken for an output FIFO on either port, and it keeps that state until
-its slot entry takes the next slot. A slot whose LDPC beats have all left
-before its first polar beat is therefore still discarded. An LDPC beat in the
-corner turn's output register also makes its entry count as started until it
-leaves, because the corner turn clears the slot's own state as it loads the
-last beat. When the entry takes the next slot, the slot that leaves it becomes
-the entry's prior slot, and two flags keep its state: whether its LDPC beats
-have begun, and whether its polar beats have begun. Both flags are also set
-when that slot begins on its port later. While the prior slot's polar beats
-have begun and its LDPC beats have not, the entry counts as started. Its first
-LDPC tile then still waits in the corner turn, and the flush of that tile also
-drops the entry's current slot, which the rule discards from both ports.
+A slot counts as started from the cycle in which its first LDPC beat is loaded
+into the corner turn's output register, or its first polar beat is taken for
+the polar output FIFO. It keeps that state for as long as any of its beats can
+still be in the block, so a slot whose LDPC beats have all left before its
+first polar beat is still discarded. Only started slots are discarded. A slot
+that has not started is kept whole on both ports, also when it waits in the
+corner turn ahead of the tiles of a started slot.
 
-The corner turn can drop tiles only in the order in which they leave, because
-the walker fills its buffers in turn. When an entry that counts as started
-has tiles in the corner turn, the other entry counts as started too if it has
-tiles there, so both entries' tiles are dropped, and the slots they belong
-to are discarded from both ports.
+The state is kept by slot, not by entry, because a released entry takes
+further slots while beats of the slot that left it are still in either path.
+Each slot entry keeps two flags for its current slot (age 0) and for the last
+two slots released from it (ages 1 and 2): whether the slot's LDPC beats have
+begun, and whether its polar beats have begun. A release of the entry moves
+every flag one age up and clears age 0. Ages count releases and not slot
+begins, because a slot begun early that fails a later check never holds the
+entry. Every tile in the corner turn and every queued polar tag carries the
+entry of its slot and the slot's age, which it advances at each release of
+that entry. The first LDPC beat of a tile sets the LDPC flag at the tile's
+age, and the first polar beat taken for a tag sets the polar flag at the
+tag's age.
 
-A started slot still held in an entry has the entry's discard flag set, so
-both walkers drop it and the receive of its input stops if it is still being
-written. The flag is also set for an entry already released whose slot has
-started on either port, so that tiles of it that still wait in the corner turn
-are dropped. It is cleared when the walkers release the entry, unless it was
-set in the release cycle itself, and when the entry takes the next slot,
-unless it is set in that cycle. A flag set in the release cycle stays until
-then, because the walkers have finished that slot while its tiles may still
-wait in the corner turn. A flag set in the cycle in which the entry takes the
-next slot stays with the new slot, which is discarded with the old one.
+Three ages are enough. A tile in a tile buffer is at most two releases old,
+because every legal slot has at least one data RE, the corner turn has three
+tile buffers, and a slot that is cut or discarded leaves the walker only once
+the corner turn is empty. A polar tag three or more releases old therefore
+belongs to a slot whose tiles have all left the buffers and whose LDPC beats
+have begun, unless the slot was cut, and such a tag counts as started. The
+table below gives what holds the state of a slot in each place.
 
-The two output paths drop a discarded slot wherever its beats are. The rules
-for each path are given below.
+==========================  ================================================================
+Place of the slot           State used at the decision
+==========================  ================================================================
+Slot entry                  The entry's flags at age 0, while the entry is valid
+Tile buffer                 The flags of the tile's entry at the tile's age
+Output register             Any beat other than an abort beat belongs to a started slot
+Polar tag                   The flags of the tag's entry at the tag's age, and started at
+                            age 3 or more
+Polar slot being sent       Always started
+==========================  ================================================================
+
+A started slot still held in a valid entry has the entry's discard flag set,
+so both walkers drop it and the receive of its input stops if it is still
+being written. The flag is cleared when the walkers release the entry, and
+when the entry takes the next slot. A slot handed to polar rate recovery
+while its entry's discard flag is set, or in the cycle of the decision while
+it counts as started, is dropped too. The two output paths drop a discarded
+slot wherever its beats are, by the rules below.
 
 ==========================  ================================================================
 Path                        Rule
 ==========================  ================================================================
-Corner turn                 Every tile of an entry with its discard flag set is dropped:
-                            full tile buffers and the output register at once, and tiles
-                            still being gathered as they close. An abort beat of a cut
-                            slot in that entry is dropped with them.
-Polar rate recovery         Slots leave in order and are dropped by slot, not by entry,
-                            because a released entry can take the next slot while the path
-                            still holds the last one. The slot being sent is always dropped.
-                            A slot handed to the unit but not yet sent is dropped when its
-                            entry counts as started, or when its entry has since taken a
-                            newer slot and the slot's LDPC beats have begun. Every beat of a dropped
-                            slot still passes through accumulation, drain and the drain's
-                            output queue, and is taken at one beat per cycle without being
-                            written to the FIFO.
+Corner turn                 At the decision, every full tile buffer whose slot counts as
+                            started is marked, and a beat other than an abort beat in the
+                            output register is dropped. A tile that closes later is marked
+                            while its entry's discard flag is set. A marked tile is dropped
+                            when it becomes due, one per cycle, so emission keeps the order
+                            in which the walker fills the buffers and the tiles of a slot
+                            not started leave whole. An abort beat of a cut slot in a
+                            discarded entry is dropped with it.
+Polar rate recovery         Slots leave in order and are dropped by slot. The slot being
+                            sent is always dropped. A slot handed to the unit but not yet
+                            sent is dropped when its tag counts as started. Every beat of a
+                            dropped slot still passes through accumulation, drain and the
+                            drain's output queue, and is taken at one beat per cycle without
+                            being written to the FIFO.
 ==========================  ================================================================
 
 The UCI walker stops a dropped slot at its next field. The field being served
-completes, because its rows are all written, and is dropped as it drains. A
-slot handed to polar rate recovery while its entry's discard flag is set is
-dropped too. The unit's own field abort is not used, because it would also
-drop a field of the next slot that accumulates while a dropped field drains.
-The abort beat goes out on each port ahead of everything else, and the next
-slot follows it whole.
+completes, because its rows are all written, and is dropped as it drains. The
+unit's own field abort is not used, because it would also drop a field of the
+next slot that accumulates while a dropped field drains. The abort beat goes
+out on each port ahead of everything else, and the next slot follows it whole.
 
-Release 1.0 does not keep these rules around the cycle in which an entry takes
-the slot after next. It drops the polar part of a released slot that has not
-started while the slot's first tile still waits in the corner turn, and lets
-the LDPC part leave. It also lets a released slot's tiles leave after it has
-started on polar, after its last beat in the corner turn's output register,
-and when the reset comes in the very cycle of the take. The runs
-reset_dec_turn, reset_dec_turn_started, reset_dec_take and reset_dec_last_beat,
-and run reset_dec of the patched bench, fail on release 1.0 (ECO 1 on Release
-1.0, section 1). The rules above hold from release 1.1.
+Polar rate recovery can hold fields of four slots behind a stalled polar port:
+one in each half of the accumulation buffers and two single-beat fields in the
+drain's output queue. The tag queue has two places, one for each slot handed
+over whose first polar beat has not been taken. The first field of a slot is
+therefore handed over only while a place is free, and otherwise waits in the
+UCI walker until the oldest tagged slot's first beat is taken. With the polar
+decoder ready the wait does not occur, and the slot figure is unchanged.
+
+Releases 1.0 and 1.1 kept the start state by entry. In release 1.1 a released
+slot's first LDPC tile marked the entry's new slot as begun, a tag could match
+its entry's one-bit generation again after two further slots, a third slot
+handed to polar rate recovery overwrote the head of the tag queue, a slot not
+started was discarded with the tiles of a started slot behind it, and a slot
+cut by a late check counted as a take of its entry. The runs late_tile_take,
+tag_generation_wrap, tag_queue_overrun, turn_unstarted_ahead and illegal_take
+fail on release 1.1 (ECO 2 on Release 1.1, section 1). The rules above hold
+from release 1.2.
 
 ----------------------------------------------------------------------------
 3  Memories
@@ -931,6 +962,48 @@ reset_dec_take           ``rst_dec_n`` in each of the seven core cycles around t
 reset_dec_last_beat      ``rst_dec_n`` with a released slot's last LDPC beat alone
                          in the corner turn's output register and its entry taken
 =======================  =========================================================
+
+From release 1.2 the bench carries the runs below as well. The runs of the
+first table take the wrapper, which has one version for each release because
+the slot state has other names in each. Every case run asserts its case in
+the wrapper and has a control run (suffix ``_control``) with the same traffic
+and the case just missed. The sweeps of the second table take a wrapper of
+their own that reads the release-1.2 state, and early_count takes one that
+samples only the input side. The sign-off configuration lists config_index
+as an extra bench.
+
+=============================  =========================================================
+Run                            Checks
+=============================  =========================================================
+late_tile_take                 ``rst_dec_n`` after a released slot's first LDPC beat left
+                               once its entry had taken the slot after next
+tag_generation_wrap            ``rst_dec_n`` with a polar tag queued while its entry was
+                               taken twice, also with no reset (``_no_reset``)
+tag_queue_overrun              a third slot's first field ready for polar while two tags
+                               wait, with and without a reset
+turn_unstarted_ahead           ``rst_dec_n`` with a slot not started in the corner turn
+                               ahead of a slot started on polar
+illegal_take                   ``rst_dec_n`` after a stray beat 0 or a slot cut by a late
+                               check in the entry of a queued polar tag
+contributions                  the count of contributions at every mother-code position
+                               of 22 fields
+config_index                   configuration beats with index 2 and 3 at the full
+                               demapper rate
+stall_limits                   the smallest slots and slots without UCI, each east port
+                               and both held until the west port stalls
+=============================  =========================================================
+
+======================  ================================================================
+Run                     Checks
+======================  ================================================================
+review_ldpc,            ``rst_dec_n`` in each cycle from two before to two after every
+review_polar,           release and take of a sequence of the smallest slots with and
+review_both,            without UCI, a cut slot and a stray beat 0, with the LDPC port,
+review_ready            the polar port, both or neither stalled
+review_hold_workload    the sustained run, with no first field held for a tag place
+early_count             a slot started early after one of two data beats, over the
+                        nine phases of CLK_DMP against CLK_CORE
+======================  ================================================================
 
 Assertions in the testbench hold every port closed under its resets. The
 units below have benches of their own.

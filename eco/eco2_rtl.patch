@@ -39,8 +39,13 @@ diff -ruN a/rtl/corner_turn.sv b/rtl/corner_turn.sv
  
    function automatic logic [1:0] next_buffer(logic [1:0] buffer);
      return (buffer == 2'(TILE_BUFFERS - 1)) ? 2'd0 : (buffer + 2'd1);
-@@ -171,15 +176,23 @@
+@@ -169,17 +174,33 @@
+   logic [1:0]  emit_buffer;
+   logic [2:0]  plane;
    logic [15:0] position;
++  logic        output_free;
++  logic        emit_fields;
++  logic        abort_fields;
    logic        load;
    logic        emit_beat;
 +  logic        emit_drop;
@@ -51,9 +56,14 @@ diff -ruN a/rtl/corner_turn.sv b/rtl/corner_turn.sv
    tile_info_t  emit_info;
  
 -  assign load        = !out_valid || out_ready;
-+  // Nothing is loaded in the cycle of a discard, so the output register
-+  // holds only beats that were there before it.
-+  assign load        = (!out_valid || out_ready) && !discard;
++  // The beat fields follow the tile due whether or not the beat is valid,
++  // so only the valid flag and the emission state see discards. Nothing
++  // valid is loaded in the cycle of a discard, so the output register holds
++  // only beats that were there before it.
++  assign output_free  = !out_valid || out_ready;
++  assign emit_fields  = output_free && full[emit_buffer];
++  assign abort_fields = output_free && (full == '0) && (abort_pending != 2'b00);
++  assign load         = output_free && !discard;
    assign emit_info   = tile_info[emit_buffer];
 -  assign emit_beat   = load && full[emit_buffer];
 +  assign emit_drop   = full[emit_buffer] && tile_drop[emit_buffer];
@@ -65,7 +75,7 @@ diff -ruN a/rtl/corner_turn.sv b/rtl/corner_turn.sv
  
    always_comb begin
      for (int c = 0; c < 16; c++) begin
-@@ -195,6 +208,8 @@
+@@ -195,33 +216,50 @@
      if (!rst_n) begin
        full <= '0;
        tile_info <= '0;
@@ -73,8 +83,10 @@ diff -ruN a/rtl/corner_turn.sv b/rtl/corner_turn.sv
 +      tile_drop <= '0;
        emit_buffer <= 2'd0;
        plane <= 3'd0;
-       position <= 16'd0;
-@@ -204,19 +219,40 @@
+-      position <= 16'd0;
+       buffer_release <= 3'b000;
+       started <= 2'b00;
+       abort_pending <= 2'b00;
      end else begin
        buffer_release <= 3'b000;
  
@@ -106,6 +118,11 @@ diff -ruN a/rtl/corner_turn.sv b/rtl/corner_turn.sv
  
 -      // emit
 -      if (emit_beat) begin
+-        if (plane == 3'd0) begin
+-          position <= 16'(emit_info.start) + 16'(emit_info.block_res);
+-        end else begin
+-          position <= position + 16'(emit_info.block_res);
+-        end
 +      // emit, or drop the tile due
 +      if (emit_drop) begin
 +        plane <= 3'd0;
@@ -114,10 +131,10 @@ diff -ruN a/rtl/corner_turn.sv b/rtl/corner_turn.sv
 +        emit_buffer <= next_buffer(emit_buffer);
 +        started[emit_info.entry] <= 1'b0;
 +      end else if (emit_beat) begin
-         if (plane == 3'd0) begin
-           position <= 16'(emit_info.start) + 16'(emit_info.block_res);
-         end else begin
-@@ -246,40 +282,13 @@
+         if (emit_info.slot_first && (plane == 3'd0)) begin
+           started[emit_info.entry] <= 1'b1;
+         end
+@@ -246,39 +284,24 @@
          end
        end
  
@@ -155,45 +172,74 @@ diff -ruN a/rtl/corner_turn.sv b/rtl/corner_turn.sv
 -          plane <= 3'd0;
 -          emit_buffer <= skip;
 -        end
--      end
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      position <= 16'd0;
++    end else if (emit_fields) begin
++      if (plane == 3'd0) begin
++        position <= 16'(emit_info.start) + 16'(emit_info.block_res);
++      end else begin
++        position <= position + 16'(emit_info.block_res);
+       end
      end
    end
- 
-@@ -288,14 +297,6 @@
+@@ -288,15 +311,16 @@
    // --------------------------------------------------------------------------
    always_ff @(posedge clk) begin
      if (!rst_n) begin
 -      out_entry <= 1'b0;
 -    end else if (load && emit_beat) begin
 -      out_entry <= emit_info.entry;
--    end
--  end
--
--  always_ff @(posedge clk) begin
--    if (!rst_n) begin
-       out_valid <= 1'b0;
-       out_data <= 128'd0;
-       out_block <= 4'd0;
-@@ -313,18 +314,11 @@
-       out_last <= emit_beat && (plane == emit_plane_last) && emit_info.block_last;
-       out_start <= emit_beat && (plane == 3'd0) && emit_info.slot_first;
-       out_abort <= emit_abort;
--    end else if (out_valid && !out_abort && flush_entry[out_entry]) begin
++      out_valid <= 1'b0;
++    end else if (load) begin
++      out_valid <= emit_beat || emit_abort;
 +    end else if (discard && out_valid && !out_abort) begin
-       out_valid <= 1'b0;
++      out_valid <= 1'b0;
      end
    end
  
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      out_valid <= 1'b0;
+       out_data <= 128'd0;
+       out_block <= 4'd0;
+       out_position <= 16'd0;
+@@ -304,24 +328,14 @@
+       out_last <= 1'b0;
+       out_start <= 1'b0;
+       out_abort <= 1'b0;
+-    end else if (load) begin
+-      out_valid <= emit_beat || emit_abort;
+-      out_data <= emit_beat ? plane_data : 128'd0;
+-      out_block <= emit_beat ? emit_info.block : 4'd0;
+-      out_position <= emit_beat ? ((plane == 3'd0) ? 16'(emit_info.start) : position) : 16'd0;
+-      out_count <= emit_beat ? emit_info.count : 5'd0;
+-      out_last <= emit_beat && (plane == emit_plane_last) && emit_info.block_last;
+-      out_start <= emit_beat && (plane == 3'd0) && emit_info.slot_first;
+-      out_abort <= emit_abort;
+-    end else if (out_valid && !out_abort && flush_entry[out_entry]) begin
+-      out_valid <= 1'b0;
+-    end
+-  end
+-
 -  always_comb begin
 -    holding = 2'b00;
 -    for (int b = 0; b < TILE_BUFFERS; b++) begin
 -      if (full[b]) holding[tile_info[b].entry] = 1'b1;
--    end
--  end
--
-   assign idle = (full == '0) && (abort_pending == 2'b00) && !stage_one.valid && !stage_two.valid
-                 && !stage_three.valid && !stage_one.cut && !stage_two.cut && !stage_three.cut
-                 && !tile_write.valid && !tile_write.cut;
++    end else if (output_free) begin
++      out_data <= emit_fields ? plane_data : 128'd0;
++      out_block <= emit_fields ? emit_info.block : 4'd0;
++      out_position <= emit_fields ? ((plane == 3'd0) ? 16'(emit_info.start) : position) : 16'd0;
++      out_count <= emit_fields ? emit_info.count : 5'd0;
++      out_last <= emit_fields && (plane == emit_plane_last) && emit_info.block_last;
++      out_start <= emit_fields && (plane == 3'd0) && emit_info.slot_first;
++      out_abort <= abort_fields;
+     end
+   end
+ 
 diff -ruN a/rtl/slot_config.sv b/rtl/slot_config.sv
 --- a/rtl/slot_config.sv
 +++ b/rtl/slot_config.sv
