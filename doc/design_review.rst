@@ -16,8 +16,8 @@ DR-19 to DR-26 come from ECO 1 on release 1.0. DR-19 and DR-20 are the fault
 that the ECO fixes. The others come from a review of the corrected discard
 rule, which worked concrete cases through it with no part in the change, and
 from the runs written for the ECO. ECO 2 on release 1.1 wrote a run for each
-of DR-23 to DR-26 and fixed all four. Rows DR-27 to DR-30 come from its runs
-and from a second review of the corrected rule.
+of DR-23 to DR-26 and fixed all four. Rows DR-27 to DR-32 come from its runs
+and from reviews of the corrected rules.
 Every finding below held for the plan, and the specification and the
 Pipsissewa-UCIDM Port Interface have been corrected for each. A row stays open
 until the test or run named in it exists and passes.
@@ -403,10 +403,13 @@ and status.
      - high
      - The end of an early slot is judged only once its own length is loaded,
        and also when every beat was taken before that.
-     - Run early_count and its control in an input-side wrapper, over the
+     - Runs early_count and early_shorter (a slot of two data beats after a
+       longer one) with their controls, in an input-side wrapper, over the
        nine phases of CLK_DMP against CLK_CORE, with the deciding edge
        asserted and every slot checked whole at the ports.
-     - Passes from release 1.2. Fails on releases 1.0 and 1.1 with 1 error.
+     - Passes from release 1.2. On release 1.1 early_count fails with 1
+       error and early_shorter with 57, and early_count fails on release
+       1.0 too.
    * - DR-30
      - The sustained run drawn from another seed (``workload`` with
        ``+seed=504697117``) stalls the input for one CLK_DMP cycle, with a
@@ -416,6 +419,30 @@ and status.
        cause is not yet known.
      - The sustained run at that seed.
      - Open. Fails with 1 error on releases 1.1 and 1.2.
+   * - DR-31
+     - A slot started early whose last data beat is taken in the cycle in
+       which its derivation ends (CHECK), after gaps in its input. The slot
+       went on to FORWARD with every beat counted, the end test never
+       matched, and the next slot's beat 0 cut it: its LDPC beats left with
+       wrong LLRs and no abort, and the next slot never left.
+     - high
+     - A last beat taken in CHECK ends the slot there, and FORWARD ends on
+       the count reaching the length rather than on equality.
+     - Run early_check_edge and its control, with gaps of 36 to 56 CLK_DMP
+       cycles before the last data beat.
+     - Passes from release 1.2. Fails on release 1.1 with 5 errors.
+   * - DR-32
+     - A slot of two data beats started early, both taken before its length
+       is loaded, and a stray data beat right behind it. Forwarding stays on
+       for one more cycle and takes the stray beat as a third row of the
+       slot, where section 2.6 of the Port Interface drops it.
+     - low
+     - None in this release. The fix needs a compare in the input
+       handshake path, which the change on the routed database does not take
+       on for a malformed input stream. No effect was seen at the ports.
+     - Run early_stray and its control (``make eco2-open-runs``).
+     - Open. early_stray fails with 5 errors on the state in the wrapper
+       and passes at the ports on release 1.2, and passes on release 1.1.
 
 ----------------------------------------------------------------------------
 2  Open points and notes

@@ -28,11 +28,17 @@ ECO2_RUNS := $(ECO1_RUNS) +test=late_tile_take +test=late_tile_take_control \
 ECO2_REVIEW_RUNS := +test=review_ldpc +test=review_polar +test=review_both +test=review_ready \
                     +test=review_hold_workload
 
-# Early forwarding against the length of the slot before, in a wrapper that
-# samples only the input side, on every release
-ECO2_INPUT_RUNS := +test=early_count +test=early_count_control
+# Early forwarding against the length of the slot before and into the last
+# derivation cycle, in a wrapper that samples only the input side, on every
+# release
+ECO2_INPUT_RUNS := +test=early_count +test=early_count_control +test=early_shorter +test=early_shorter_control \
+                   +test=early_check_edge +test=early_check_edge_control
 
-.PHONY: eco2-sources eco2-bench-sim eco2-bench-released
+# Runs of open review rows, which fail on every release and are kept out of
+# the targets above (make eco2-open-runs)
+ECO2_OPEN_RUNS := +test=early_stray +test=early_stray_control
+
+.PHONY: eco2-sources eco2-bench-sim eco2-bench-released eco2-open-runs
 
 # ============================================================================
 # Twice-patched copy
@@ -94,6 +100,17 @@ eco2-bench-released:
 	    TEST=$$run PROBE=1 PROBE_BENCH_FILE=tb/uci_demux_input_probe_tb.sv PROBE_BENCH_TOP=uci_demux_input_probe_tb || status=1; \
 	done; \
 	exit $$status
+
+# The runs of the open rows, each expected to fail in its case run
+eco2-open-runs: $(ECO2_DESIGN)
+	for run in $(patsubst +test=%,%,$(ECO2_OPEN_RUNS)); do \
+	  $(MAKE) --no-print-directory -C $(ECO2_SRC) -f $(CURDIR)/tools/bench.mk bench-sim-one BUILD=$(abspath $(ECO2_DIR)) \
+	    TEST=$$run PROBE=1 PROBE_BENCH_FILE=tb/uci_demux_input_probe_tb.sv PROBE_BENCH_TOP=uci_demux_input_probe_tb; \
+	done
+	$(MAKE) --no-print-directory -C $(ECO2_SRC) -f $(CURDIR)/tools/bench.mk bench-sim-one BUILD=$(abspath $(ECO2_DIR)) \
+	  TEST=review_abort_order PROBE=1 PROBE_BENCH_FILE=tb/uci_demux_review_tb.sv PROBE_BENCH_TOP=uci_demux_review_tb; \
+	$(MAKE) --no-print-directory -C $(ECO2_SRC) -f $(CURDIR)/tools/bench.mk bench-sim-one BUILD=$(abspath $(ECO2_DIR)) \
+	  TEST=workload BENCH_SEED=504697117; true
 
 .DEFAULT_GOAL := $(eco2_default_goal)
 

@@ -259,7 +259,7 @@ diff -ruN a/rtl/slot_config.sv b/rtl/slot_config.sv
      end else begin
        if (take && beat_first) begin
          early_armed <= early_capture;
-@@ -465,7 +467,16 @@
+@@ -465,7 +467,17 @@
        end else if ((state == CHECK) || receive_abort) begin
          early <= 1'b0;
        end
@@ -267,7 +267,8 @@ diff -ruN a/rtl/slot_config.sv b/rtl/slot_config.sv
 +      // The slot's length is written in its first RESIDUE cycle and still
 +      // holds the last slot's before, while early beats already flow. The
 +      // end is judged only once the length is this slot's, and also when
-+      // every beat has been taken by then.
++      // every beat has been taken by then. A last beat taken in CHECK ends
++      // the slot there.
 +      if ((state == WAIT_FIRST) || (state == WAIT_SECOND)) begin
 +        beats_known <= 1'b0;
 +      end else if (state == RESIDUE) begin
@@ -277,6 +278,24 @@ diff -ruN a/rtl/slot_config.sv b/rtl/slot_config.sv
          early_full <= 1'b1;
        end
      end
+@@ -532,7 +544,7 @@
+         CHECK: begin
+           if (receive_abort || !legal) begin
+             state <= DROP;
+-          end else if (early && early_full) begin
++          end else if (early && (early_full || (beat_count + 12'(take && !in_config) >= slot_beats))) begin
+             state <= WAIT_FIRST;
+           end else begin
+             state <= FORWARD;
+@@ -541,7 +553,7 @@
+         FORWARD: begin
+           if (cut_now) begin
+             state <= receive_abort ? DROP : WAIT_FIRST;
+-          end else if (take && !in_config && (beat_count == slot_beats - 12'd1)) begin
++          end else if (take && !in_config && (beat_count + 12'd1 >= slot_beats)) begin
+             state <= WAIT_FIRST;
+           end
+         end
 diff -ruN a/rtl/uci_demux.sv b/rtl/uci_demux.sv
 --- a/rtl/uci_demux.sv
 +++ b/rtl/uci_demux.sv
