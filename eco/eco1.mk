@@ -106,7 +106,9 @@ $(ECO1_CHANGE).tcl: $(STAMPS)/eco1_change.sha256 | $(ECO1_SYNTH) $(FINAL).gds
 	rm -rf $(dir $@)
 	mkdir -p $(dir $@)
 	python3 scripts/eco1_patch.py $(SYNTH_NETLIST) $(ECO1_SYNTH) $(FINAL).v $(LIBRARY_DIR) \
-	  $(FLOW_HOME)/platforms/asap7/lef $@.new $(ECO1_CHANGE)_edited.v | tee $(dir $@)patch.log | grep -v "^  rewired"
+	  $(FLOW_HOME)/platforms/asap7/lef $@.new $(ECO1_CHANGE)_edited.v > $(dir $@)patch.log 2>&1 \
+	  || { cat $(dir $@)patch.log; exit 1; }
+	grep -v "^  rewired" $(dir $@)patch.log
 	$(ECO1_EQUIV) settled $(ECO1_DIR)/change/equiv $(TOP) $(ECO1_SYNTH) $(ECO1_CHANGE)_edited.v
 	mv $@.new $@
 
