@@ -22,6 +22,10 @@ ECO2_RUNS := $(ECO1_RUNS) +test=late_tile_take +test=late_tile_take_control \
              +test=illegal_take +test=illegal_take_control \
              +test=contributions +test=config_index +test=stall_limits
 
+# The bench compiles the runs that sample the design only with a wrapper,
+# since they would multiply the compile time of the sign-off bench
+ECO2_PROBE_DEFINE := +define+PROBE_RUNS
+
 # Sweeps of the review of the corrected rule, in a wrapper of their own that
 # reads the twice-patched RTL: a reset in each cycle around every release and
 # take, with either port, both or neither stalled
@@ -68,14 +72,15 @@ $(ECO2_DESIGN): $(STAMPS)/eco2_sources.sha256
 # The twice-patched bench's runs, with the directed runs in the probe wrapper
 eco2-bench-sim: $(ECO2_DESIGN)
 	$(MAKE) --no-print-directory -C $(ECO2_SRC) -f $(CURDIR)/tools/bench.mk bench-sim \
-	  BUILD=$(abspath $(ECO2_DIR)) PROBE_BENCH_RUNS="$(ECO2_RUNS)"
+	  BUILD=$(abspath $(ECO2_DIR)) PROBE_BENCH_RUNS="$(ECO2_RUNS)" \
+	  PROBE_BENCH_FILE="$(ECO2_PROBE_DEFINE) tb/uci_demux_probe_tb.sv"
 	for run in $(patsubst +test=%,%,$(ECO2_REVIEW_RUNS)); do \
 	  $(MAKE) --no-print-directory -C $(ECO2_SRC) -f $(CURDIR)/tools/bench.mk bench-sim-one BUILD=$(abspath $(ECO2_DIR)) \
-	    TEST=$$run PROBE=1 PROBE_BENCH_FILE=tb/uci_demux_review_tb.sv PROBE_BENCH_TOP=uci_demux_review_tb || exit 1; \
+	    TEST=$$run PROBE=1 PROBE_BENCH_FILE="$(ECO2_PROBE_DEFINE) tb/uci_demux_review_tb.sv" PROBE_BENCH_TOP=uci_demux_review_tb || exit 1; \
 	done
 	for run in $(patsubst +test=%,%,$(ECO2_INPUT_RUNS)); do \
 	  $(MAKE) --no-print-directory -C $(ECO2_SRC) -f $(CURDIR)/tools/bench.mk bench-sim-one BUILD=$(abspath $(ECO2_DIR)) \
-	    TEST=$$run PROBE=1 PROBE_BENCH_FILE=tb/uci_demux_input_probe_tb.sv PROBE_BENCH_TOP=uci_demux_input_probe_tb || exit 1; \
+	    TEST=$$run PROBE=1 PROBE_BENCH_FILE="$(ECO2_PROBE_DEFINE) tb/uci_demux_input_probe_tb.sv" PROBE_BENCH_TOP=uci_demux_input_probe_tb || exit 1; \
 	done
 
 # The same runs on the release-1.1 RTL (release 1.0 with ECO 1's patches and
@@ -93,11 +98,11 @@ eco2-bench-released:
 	done
 	$(MAKE) --no-print-directory -C $(ECO2_RELEASED) -f $(CURDIR)/tools/bench.mk bench-sim \
 	  BUILD=$(abspath $(ECO2_RELEASED)) PROBE_BENCH_RUNS="$(ECO2_RUNS)" \
-	  PROBE_BENCH_FILE=tb/uci_demux_probe_released_tb.sv; \
+	  PROBE_BENCH_FILE="$(ECO2_PROBE_DEFINE) tb/uci_demux_probe_released_tb.sv"; \
 	status=$$?; \
 	for run in $(patsubst +test=%,%,$(ECO2_INPUT_RUNS)); do \
 	  $(MAKE) --no-print-directory -C $(ECO2_RELEASED) -f $(CURDIR)/tools/bench.mk bench-sim-one BUILD=$(abspath $(ECO2_RELEASED)) \
-	    TEST=$$run PROBE=1 PROBE_BENCH_FILE=tb/uci_demux_input_probe_tb.sv PROBE_BENCH_TOP=uci_demux_input_probe_tb || status=1; \
+	    TEST=$$run PROBE=1 PROBE_BENCH_FILE="$(ECO2_PROBE_DEFINE) tb/uci_demux_input_probe_tb.sv" PROBE_BENCH_TOP=uci_demux_input_probe_tb || status=1; \
 	done; \
 	exit $$status
 
@@ -105,10 +110,10 @@ eco2-bench-released:
 eco2-open-runs: $(ECO2_DESIGN)
 	for run in $(patsubst +test=%,%,$(ECO2_OPEN_RUNS)); do \
 	  $(MAKE) --no-print-directory -C $(ECO2_SRC) -f $(CURDIR)/tools/bench.mk bench-sim-one BUILD=$(abspath $(ECO2_DIR)) \
-	    TEST=$$run PROBE=1 PROBE_BENCH_FILE=tb/uci_demux_input_probe_tb.sv PROBE_BENCH_TOP=uci_demux_input_probe_tb; \
+	    TEST=$$run PROBE=1 PROBE_BENCH_FILE="$(ECO2_PROBE_DEFINE) tb/uci_demux_input_probe_tb.sv" PROBE_BENCH_TOP=uci_demux_input_probe_tb; \
 	done
 	$(MAKE) --no-print-directory -C $(ECO2_SRC) -f $(CURDIR)/tools/bench.mk bench-sim-one BUILD=$(abspath $(ECO2_DIR)) \
-	  TEST=review_abort_order PROBE=1 PROBE_BENCH_FILE=tb/uci_demux_review_tb.sv PROBE_BENCH_TOP=uci_demux_review_tb; \
+	  TEST=review_abort_order PROBE=1 PROBE_BENCH_FILE="$(ECO2_PROBE_DEFINE) tb/uci_demux_review_tb.sv" PROBE_BENCH_TOP=uci_demux_review_tb; \
 	$(MAKE) --no-print-directory -C $(ECO2_SRC) -f $(CURDIR)/tools/bench.mk bench-sim-one BUILD=$(abspath $(ECO2_DIR)) \
 	  TEST=workload BENCH_SEED=504697117; true
 
