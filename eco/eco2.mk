@@ -117,6 +117,199 @@ eco2-open-runs: $(ECO2_DESIGN)
 	$(MAKE) --no-print-directory -C $(ECO2_SRC) -f $(CURDIR)/tools/bench.mk bench-sim-one BUILD=$(abspath $(ECO2_DIR)) \
 	  TEST=workload BENCH_SEED=504697117; true
 
+# ============================================================================
+# Start check
+# ============================================================================
+
+include tools/eco2.mk
+
+# ECO database of release 1.1, as runs eco1_e4 and eco1_r5 built it
+ECO1_DEF_SHA256 := 55e1f3c068d15aab69d11c7cafc2c53bca60f20ead503987f07e1921034d25a6
+
+ECO1_BASE    := $(ECO1_DIR)/final/$(TOP)
+ECO1_NETLIST := $(ECO1_DIR)/synth/$(TOP).v
+
+.PHONY: eco1-check eco2-synth eco2-change eco2 eco2-report eco2-report-base eco2-layout eco2-signoff eco2-release \
+        eco2-own-checks eco2-reset-xcheck eco2-views eco2-views-check eco2-picture
+
+# The release-1.1 layout must be the one that was signed off before ECO 2
+# reads it; it is never rebuilt here
+eco1-check:
+	@test -e $(ECO1_BASE).odb -a -e $(ECO1_BASE).v -a -e $(ECO1_BASE).chains -a -e $(ECO1_DIR)/final/changes.txt \
+	  -a -e $(ECO1_NETLIST) || { echo "eco1-check: FAIL: the release-1.1 database under $(ECO1_DIR) is incomplete"; exit 1; }
+	@echo "$(ECO1_DEF_SHA256)  $(ECO1_BASE).def" | sha256sum --check --status \
+	  || { echo "eco1-check: FAIL: $(ECO1_BASE).def is not the release-1.1 layout"; sha256sum $(ECO1_BASE).def; exit 1; }
+	@echo "eco1-check: $(ECO1_BASE).def is the release-1.1 layout"
+
+# ============================================================================
+# Synthesis of the twice-patched RTL
+# ============================================================================
+
+ECO2_SYNTH   := $(ECO2_DIR)/synth/$(TOP).v
+ECO2_CHANGE  := $(ECO2_DIR)/change/$(TOP)
+ECO2_ROUTED  := $(ECO2_DIR)/route/$(TOP)
+ECO2_FINAL   := $(ECO2_DIR)/final/$(TOP)
+ECO2_REPORTS := $(ECO2_DIR)/report
+
+# The synthesis reads only the patched RTL, so a change of the bench alone
+# leaves it and the layout as they are
+$(eval $(call stamp_rule,eco2_synth,$(RTL_FILES) eco/eco1_rtl.patch eco/eco2_rtl.patch design.json constraints/$(TOP).func.sdc tools/synth.tcl tools/tools.mk,$(PARAMETERS)))
+$(eval $(call stamp_rule,eco2_change,$(STAMPS)/eco2_synth.sha256 $(ECO1_NETLIST) $(ECO1_BASE).v scripts/eco2_patch.py scripts/eco2_pair.py tools/eco2.mk tools/eco2_check.sh tools/eco2_points.sh tools/equivalence_job.sh tools/equivalence_netlist.py))
+$(eval $(call stamp_rule,eco2,$(STAMPS)/eco2_change.sha256 $(COMMON_INPUTS) constraints/$(TOP).scan_shift.sdc flow/offsets.tcl flow/scan.tcl flow/eco2.tcl flow/eco2_change.tcl flow/eco2_touched.tcl flow/eco2_hold.tcl))
+$(eval $(call stamp_rule,eco2_final,$(STAMPS)/eco2.sha256 scripts/merge_gds.py scripts/eco2_record.py))
+
+eco2-synth: $(ECO2_SYNTH)
+
+$(ECO2_SYNTH): RTL_FILES := $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
+$(ECO2_SYNTH): SYNTH_THREADS := 4
+$(ECO2_SYNTH): $(STAMPS)/eco2_synth.sha256 | $(ECO2_DESIGN)
+	$(call synthesize,$(ECO2_DIR)/synth,$(PARAMETERS))
+
+# ============================================================================
+# Netlist change
+# ============================================================================
+
+# The changed endpoints come from the twice-patched synthesis against the
+# release-1.1 one, listed by a register-by-register comparison. The edits are made on the release-1.1 layout's netlist,
+# whose gates and nets carry other names than either synthesis (ECO 1's own
+# are eco1_*), and that edited netlist must prove equal to the twice-patched
+# synthesis before the layout is touched.
+eco2-change: $(ECO2_CHANGE).tcl
+
+$(ECO2_CHANGE).tcl: $(STAMPS)/eco2_change.sha256 | eco1-check $(ECO2_SYNTH)
+	rm -rf $(dir $@)
+	mkdir -p $(dir $@)
+	$(ECO2_POINTS) $(ECO2_DIR)/change/points $(TOP) $(ECO1_NETLIST) $(ECO2_SYNTH) $(ECO2_CHANGE)_points.txt
+	python3 scripts/eco2_patch.py $(ECO1_NETLIST) $(ECO2_SYNTH) $(ECO1_BASE).v $(ECO2_CHANGE)_points.txt $(LIBRARY_DIR) \
+	  $(FLOW_HOME)/platforms/asap7/lef $@.new $(ECO2_CHANGE)_edited.v > $(dir $@)patch.log 2>&1 \
+	  || { grep -v "^  rewired\|^  changed\|^  added" $(dir $@)patch.log; exit 1; }
+	grep -v "^  rewired\|^  changed\|^  added" $(dir $@)patch.log
+	$(ECO2_EQUIV) settled $(ECO2_DIR)/change/equiv $(TOP) $(ECO2_SYNTH) $(ECO2_CHANGE)_edited.v
+	mv $@.new $@
+
+# ============================================================================
+# Layout change
+# ============================================================================
+
+eco2: $(ECO2_FINAL).gds
+
+# Released cells, ECO 1's included, are locked while the new ones are
+# legalized; the touched paths are repaired and padded for hold, and only
+# the touched nets are routed again. The shift session pads the scan links
+# that only the shift mode times. The layout's netlist is then simulated
+# and proved against the twice-patched synthesis, since the layout stage
+# picks the reset taps by timing among equal nets.
+$(ECO2_ROUTED).def: LAYOUT_THREADS := 4
+$(ECO2_ROUTED).def: $(STAMPS)/eco2.sha256 | eco1-check $(ECO2_CHANGE).tcl
+	rm -rf $(dir $@)
+	mkdir -p $(dir $@)
+	FLOW_MODE=func FLOW_IN=$(ECO1_BASE) FLOW_OUT=$(ECO2_DIR)/route/func FLOW_CHANGE=$(ECO2_CHANGE).tcl \
+	  FLOW_CHAINS_BASE=$(ECO1_BASE).chains FLOW_CHAINS=$(ECO2_ROUTED).chains FLOW_RECORD=$(ECO2_ROUTED).edits \
+	  FLOW_TOUCHED="$(ECO1_DIR)/final/changes.txt" \
+	  $(LAYOUT) -log $(dir $@)log_func.txt flow/eco2.tcl
+	FLOW_MODE=scan_shift FLOW_IN=$(ECO2_DIR)/route/func/routed FLOW_OUT=$(ECO2_DIR)/route/scan_shift \
+	  FLOW_RECORD=$(ECO2_ROUTED).edits FLOW_TOUCHED="$(ECO1_DIR)/final/changes.txt $(ECO2_ROUTED).edits" \
+	  $(LAYOUT) -log $(dir $@)log_scan_shift.txt flow/eco2.tcl
+	cp $(ECO2_DIR)/route/scan_shift/routed.odb $(ECO2_ROUTED).odb
+	cp $(ECO2_DIR)/route/scan_shift/routed.def $(ECO2_ROUTED).def
+	cp $(ECO2_DIR)/route/scan_shift/routed.v $(ECO2_ROUTED).v
+	grep -h "^eco2:\|^hold pad\|^worst slack" $(dir $@)log_func.txt $(dir $@)log_scan_shift.txt
+	python3 scripts/eco2_patch.py --compare $(ECO2_ROUTED).v $(ECO2_SYNTH) $(LIBRARY_DIR) $(FLOW_HOME)/platforms/asap7/lef
+	$(ECO2_EQUIV) settled $(ECO2_DIR)/route/equiv $(TOP) $(ECO2_SYNTH) $(ECO2_ROUTED).v
+
+$(ECO2_FINAL).gds: $(STAMPS)/eco2_final.sha256 | $(ECO2_ROUTED).def
+	mkdir -p $(dir $@)
+	cp $(ECO2_ROUTED).def $(ECO2_FINAL).def
+	cp $(ECO2_ROUTED).v $(ECO2_FINAL).v
+	cp $(ECO2_ROUTED).odb $(ECO2_FINAL).odb
+	cp $(ECO2_ROUTED).chains $(ECO2_FINAL).chains
+	python3 scripts/eco2_record.py $(ECO1_BASE).def $(ECO2_FINAL).def $(ECO2_ROUTED).edits $(dir $@)changes.txt
+	python3 scripts/merge_gds.py $(ECO2_FINAL).def $@
+	sha256sum $(ECO2_FINAL).def
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+# Extracted timing in each mode at SS and FF, the worst hold at FF of each
+# clock group, the bounded reset paths, and every hold end under the margin
+# with the ECO that touched its path. eco2-report-base does the same on the
+# release-1.1 layout.
+ECO2_REPORT_TOUCHED = $(ECO1_DIR)/final/changes.txt $(ECO2_ROUTED).edits
+
+define eco2_report
+	mkdir -p $(2)
+	for mode in func scan_shift; do \
+	  for corner in SS FF; do \
+	    FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_IN=$(1) FLOW_TOUCHED="$(3)" $(LAYOUT) \
+	      -log $(2)/report_$${mode}_$$corner.txt flow/eco2_report.tcl > /dev/null || exit 1; \
+	  done; \
+	done
+	grep -h "^corner\|^worst slack\|^path\|^hold group\|^bounded\|^hold end" \
+	  $(2)/report_*_SS.txt $(2)/report_*_FF.txt
+endef
+
+eco2-report: LAYOUT_THREADS := 4
+eco2-report: $(ECO2_FINAL).gds
+	$(call eco2_report,$(ECO2_FINAL),$(ECO2_REPORTS),$(ECO2_REPORT_TOUCHED))
+
+eco2-report-base: LAYOUT_THREADS := 4
+eco2-report-base: eco1-check
+	$(call eco2_report,$(ECO1_BASE),$(ECO2_DIR)/report_base,$(ECO1_DIR)/final/changes.txt)
+
+# ============================================================================
+# Decisive run
+# ============================================================================
+
+# The sign-off command compares a release run with the committed record and
+# writes no record in it, so the record comes from this run and the release
+# run (make eco2-release) follows once that record is committed
+# Release 1.0 is rebuilt and checked by its DEF hash, ECO 1 is applied and
+# checked by its own, and then ECO 2 is applied
+eco2-layout: release-check
+	$(MAKE) eco1
+	$(MAKE) eco1-check
+	$(MAKE) eco2
+
+eco2-signoff: eco2-layout
+	signoff run $(ECO2_SIGNOFF) --record --out $(BUILD)/signoff/eco2 -j $(SIGNOFF_JOBS)
+	$(MAKE) eco2-own-checks
+
+eco2-release: eco2-layout
+	signoff run $(ECO2_SIGNOFF) --release --out $(BUILD)/signoff/eco2_release -j $(SIGNOFF_JOBS)
+
+# The closure run's own checks on the ECO 2 layout and the twice-patched RTL
+eco2-own-checks: eco2-reset-xcheck
+	$(MAKE) --no-print-directory own-checks \
+	  OWN_CHECKS="check-clocks check-cells scan-shift reset-xcheck-netlist" \
+	  CHECKS_DIR=$(ECO2_DIR)/checks \
+	  CHECK_CLOCK_DEF=$(ECO2_DIR)/final/$(TOP).def CHECK_CELL_DEF=$(ECO2_DIR)/final/$(TOP).def \
+	  CHECK_NETLIST=$(ECO2_DIR)/final/$(TOP).v CHECK_CHAINS=$(ECO2_DIR)/final/$(TOP).chains \
+	  CHECK_SYNTH=$(ECO2_DIR)/synth/$(TOP).v
+
+eco2-reset-xcheck: $(ECO2_DESIGN)
+	XCHECK_SIMULATOR="$(XCHECK_SIMULATOR)" python3 $(ECO2_SRC)/scripts/reset_xcheck.py \
+	  --out $(ECO2_DIR)/checks/xcheck
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+ECO2_VIEW_VARS = FINAL=$(ECO2_DIR)/final/$(TOP) CHANGED=$(ECO2_DIR)/final/$(TOP) \
+                 VIEWS_DIR=$(ECO2_DIR)/views CHECKS_DIR=$(ECO2_DIR)/checks \
+                 CHECK_CLOCK_DEF=$(ECO2_DIR)/final/$(TOP).def
+
+eco2-views:
+	@test -e $(ECO2_DIR)/final/$(TOP).odb || { echo "eco2-views: no ECO 2 database; run make eco2"; exit 1; }
+	$(MAKE) --no-print-directory views $(ECO2_VIEW_VARS)
+
+eco2-views-check:
+	$(MAKE) --no-print-directory views-check $(ECO2_VIEW_VARS)
+
+# The picture of the README, from the ECO 2 layout
+eco2-picture:
+	$(MAKE) --no-print-directory picture FINAL=$(ECO2_DIR)/final/$(TOP)
+
 .DEFAULT_GOAL := $(eco2_default_goal)
 
 endif
