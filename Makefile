@@ -35,7 +35,7 @@ CHECK_TARGETS :=
 -include tools/bench.mk
 -include scripts/views.mk
 
-.PHONY: all synth floorplan place cts shift route final eco counts equiv equiv-rtl equiv-layout test-equiv early check-floorplan \
+.PHONY: all synth floorplan place cts shift route final eco counts equiv equiv-rtl equiv-layout test-equiv early check-floorplan ci-newest ci-older \
         test-check-floorplan picture report ci signoff signoff-timing clean FORCE
 
 all: final
@@ -186,9 +186,18 @@ report: $(CHANGED).def
 	done
 	grep -h "^corner\|^worst slack\|^path" $(BUILD)/eco/report_*_SS.txt $(BUILD)/eco/report_*_FF.txt
 
-ci: test-check-floorplan own-checks-self-test views-self-test bench-sim eco1-bench-sim
-	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci-function
-	signoff run $(ECO1_SIGNOFF) --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci-eco1-function
+# Coverage and mutants run on the newest release's copy, the design being
+# handed over, beside the function checks of the older releases and the
+# placement checks
+ci: test-check-floorplan own-checks-self-test views-self-test bench-sim eco1-bench-sim eco2-bench-sim
+	$(MAKE) -j2 --output-sync ci-newest ci-older
+
+ci-newest:
+	signoff run $(ECO2_SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci-eco2-function
+
+ci-older:
+	signoff run $(SIGNOFF) --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci-function
+	signoff run $(ECO1_SIGNOFF) --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci-eco1-function
 	$(MAKE) place
 	$(MAKE) -j4 --output-sync check-floorplan equiv test-equiv early
 
