@@ -77,6 +77,15 @@ foreach inst $standing {
         lappend untouchable $inst
     }
 }
+
+# Reset taps keep their buffer and size, since setup repair would otherwise
+# take a tap buffer out and hang its loads on the released reset net
+foreach inst $added_cells {
+    if {[string match eco2_reset_buffer_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend untouchable $inst
+    }
+}
 set held_nets {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net isDoNotTouch]} continue

@@ -34,7 +34,7 @@ if {$flow_mode eq "func"} {
         foreach to {polar_valid ldpc_valid dmp_ready} {
             set path [lindex [find_timing_paths -path_delay max -from [get_ports $from] -to [get_ports $to]] 0]
             if {$path eq ""} continue
-            puts [format "bounded %-10s -> %-11s %s slack %8.1f" $from $to $flow_corner [get_property $path slack]]
+            puts [format "bounded %-10s -> %-11s %s slack %8.2f" $from $to $flow_corner [get_property $path slack]]
         }
         set path [lindex [find_timing_paths -path_delay max -from [get_ports $from]] 0]
         puts [format "bounded %-10s -> %-11s %s slack %8.1f  %s" $from any $flow_corner [get_property $path slack] \

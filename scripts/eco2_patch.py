@@ -21,7 +21,10 @@ the layout where a layout net has the same cone, compared with buffers
 passed through, inverter pairs cancelled, drive strength and threshold
 flavour ignored and swappable pins sorted. Everything else is copied from
 the patched synthesis, down to registers, ports and such layout nets. A
-match by value alone is never taken.
+match by value alone is taken only for a reset copy, a net whose cone reads
+nothing but reset ports, synchronizer stages and scan_mode: its few leaves
+take every combination in the random values, so equal values are equal
+functions.
 
 Released nets keep their drivers: each changed endpoint is rewired to a
 copy of its cone, since a net driven anew changes every endpoint behind it
@@ -579,6 +582,77 @@ def reset_taps_for(net):
     return sorted(same, key=lambda other: (other in port_cones, len(layout.loads.get(other, [])), other))[:12]
 
 
+# ============================================================================
+# Reset copies by function
+# ============================================================================
+
+# Synthesis may merge a reset copy (a reset level, its synchronizer stage and
+# scan_mode) into other gates in either netlist, so a new copy often has no
+# released net of the same structure while one of the same function exists
+# off the bounded paths. Such nets are matched by value over their leaves.
+RESET_COPY_LEAVES = 8
+reset_leaves = {("port", port) for port in RESET_PORTS + ("scan_mode",)}
+reset_leaves |= {layout.leaf(net) for net in reset_nets
+                 if layout.leaf(net) is not None and layout.leaf(net)[0] == "pin"}
+
+
+def covers(support, simulation):
+    """Whether the random values hold every combination of these leaves."""
+    columns = [simulation.leaf_value(leaf) for leaf in support]
+    for row in range(1 << len(columns)):
+        found = MASK
+        for index, column in enumerate(columns):
+            found &= column if row >> index & 1 else ~column & MASK
+            if not found:
+                return False
+    return True
+
+
+def reset_supports(netlist):
+    """Leaves of every combinational net whose cone reads reset leaves alone."""
+    supports = {}
+    queue = []
+    for net in set(netlist.driver) | netlist.inputs:
+        leaf = netlist.leaf(net)
+        if leaf is not None and leaf in reset_leaves:
+            supports[net] = frozenset([leaf])
+            queue.append(net)
+    while queue:
+        net = queue.pop()
+        for name, _ in netlist.loads.get(net, []):
+            master, connections = netlist.cells[name]
+            if is_register(master):
+                continue
+            inputs = [other for pin, other in connections.items() if not is_output(master, pin)]
+            if any(other not in supports for other in inputs):
+                continue
+            support = frozenset().union(*(supports[other] for other in inputs))
+            for pin, other in connections.items():
+                if is_output(master, pin) and other not in supports:
+                    supports[other] = support
+                    queue.append(other)
+    return {net: support for net, support in supports.items()
+            if len(support) <= RESET_COPY_LEAVES and support - {("port", "scan_mode")}}
+
+
+reset_copies = defaultdict(list)
+for net, support in reset_supports(layout).items():
+    if net in layout.driver and layout.leaf(net) is None and covers(support, layout_sim):
+        reset_copies[(support, layout_sim.value(net))].append(net)
+patched_supports = reset_supports(patched)
+print(f"reset copies in the layout: {sum(len(nets) for nets in reset_copies.values())} nets "
+      f"of {len(reset_copies)} functions")
+
+
+def reset_copy_taps(net):
+    """Released nets of the same function as a patched reset copy."""
+    support = patched_supports.get(net)
+    if support is None or not covers(support, patched_sim):
+        return []
+    same = reset_copies.get((support, patched_sim.value(net)), [])
+    return sorted(same, key=lambda other: (other in port_cones, len(layout.loads.get(other, [])), other))[:12]
+
+
 # Layout nets by their cone, for reuse
 by_shape = {}
 for net in sorted(original_sim.values):
@@ -656,6 +730,17 @@ def build_edit(pending, check_seeds):
         match = reusable(net)
         if match is not None:
             return layout_net(match)
+        candidates = reset_copy_taps(net)
+        if candidates:
+            key = ("copy", patched_supports[net], patched_sim.value(net))
+            if key not in reset_taps:
+                output = f"eco2_reset_net_{len(reset_taps)}"
+                reset_taps[key] = output
+                cells[("reset", key)] = [f"eco2_reset_buffer_{len(reset_taps) - 1}", RESET_BUFFER,
+                                         [["A", ["tap"] + candidates], ["Y", ["new", output]]]]
+                print(f"  reset copy {net} read by {output} from one of {len(candidates)}, "
+                      f"{sum(1 for other in candidates if other in port_cones)} in output port cones")
+            return ["new", reset_taps[key]]
         if net not in nets:
             nets[net] = f"eco2_net_{len(nets)}"
             copy_gate(patched.driver[net][0])
