@@ -155,7 +155,7 @@ ECO2_REPORTS := $(ECO2_DIR)/report
 # leaves it and the layout as they are
 $(eval $(call stamp_rule,eco2_synth,$(RTL_FILES) eco/eco1_rtl.patch eco/eco2_rtl.patch design.json constraints/$(TOP).func.sdc tools/synth.tcl tools/tools.mk,$(PARAMETERS)))
 $(eval $(call stamp_rule,eco2_change,$(STAMPS)/eco2_synth.sha256 $(ECO1_NETLIST) $(ECO1_BASE).v scripts/eco2_patch.py scripts/eco2_pair.py tools/eco2.mk tools/eco2_check.sh tools/eco2_points.sh tools/equivalence_job.sh tools/equivalence_netlist.py))
-$(eval $(call stamp_rule,eco2,$(STAMPS)/eco2_change.sha256 $(COMMON_INPUTS) constraints/$(TOP).scan_shift.sdc flow/offsets.tcl flow/scan.tcl flow/eco2.tcl flow/eco2_change.tcl flow/eco2_touched.tcl flow/eco2_hold.tcl))
+$(eval $(call stamp_rule,eco2,$(STAMPS)/eco2_change.sha256 $(COMMON_INPUTS) constraints/$(TOP).scan_shift.sdc flow/offsets.tcl flow/scan.tcl flow/eco2.tcl flow/eco2_change.tcl flow/eco2_touched.tcl flow/eco2_hold.tcl flow/eco2_keep.tcl))
 $(eval $(call stamp_rule,eco2_final,$(STAMPS)/eco2.sha256 scripts/merge_gds.py scripts/eco2_record.py))
 
 eco2-synth: $(ECO2_SYNTH)
@@ -209,6 +209,7 @@ $(ECO2_ROUTED).def: $(STAMPS)/eco2.sha256 | eco1-check $(ECO2_CHANGE).tcl
 	  $(LAYOUT) -log $(dir $@)log_func.txt flow/eco2.tcl
 	FLOW_MODE=scan_shift FLOW_IN=$(ECO2_DIR)/route/func/routed FLOW_OUT=$(ECO2_DIR)/route/scan_shift \
 	  FLOW_RECORD=$(ECO2_ROUTED).edits FLOW_TOUCHED="$(ECO1_DIR)/final/changes.txt $(ECO2_ROUTED).edits" \
+	  FLOW_BOUNDED=$(ECO2_DIR)/route/func/bounded_nets.txt \
 	  $(LAYOUT) -log $(dir $@)log_scan_shift.txt flow/eco2.tcl
 	cp $(ECO2_DIR)/route/scan_shift/routed.odb $(ECO2_ROUTED).odb
 	cp $(ECO2_DIR)/route/scan_shift/routed.def $(ECO2_ROUTED).def

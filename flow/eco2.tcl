@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] eco2_touched.tcl]
+source [file join [file dirname [info script]] eco2_keep.tcl]
 
 load_stage $::env(FLOW_IN).odb $repair_corners
 set ::clock_tree_built 1
@@ -20,8 +21,10 @@ set top_layer    [lindex [split $signal_layers -] 1]
 
 proc route_touched {} {
     global bottom_layer top_layer stage_dir
+    set obstructions [keep_away_add [bounded_nets]]
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
         -output_drc $stage_dir/route_drc.rpt
+    keep_away_remove $obstructions
     extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
 }
 
