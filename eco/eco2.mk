@@ -129,7 +129,7 @@ ECO1_DEF_SHA256 := 55e1f3c068d15aab69d11c7cafc2c53bca60f20ead503987f07e1921034d2
 ECO1_BASE    := $(ECO1_DIR)/final/$(TOP)
 ECO1_NETLIST := $(ECO1_DIR)/synth/$(TOP).v
 
-.PHONY: eco1-check eco2-synth eco2-change eco2 eco2-report eco2-report-base eco2-layout eco2-signoff eco2-release \
+.PHONY: eco1-check eco2-synth eco2-change eco2 eco2-report eco2-report-base eco2-layout eco2-signoff eco2-release eco2-except \
         eco2-own-checks eco2-reset-xcheck eco2-views eco2-views-check eco2-picture
 
 # The release-1.1 layout must be the one that was signed off before ECO 2
@@ -227,6 +227,11 @@ $(ECO2_FINAL).gds: $(STAMPS)/eco2_final.sha256 | $(ECO2_ROUTED).def
 	python3 scripts/eco2_record.py $(ECO1_BASE).def $(ECO2_FINAL).def $(ECO2_ROUTED).edits $(dir $@)changes.txt
 	python3 scripts/merge_gds.py $(ECO2_FINAL).def $@
 	sha256sum $(ECO2_FINAL).def
+
+# The frozen check's exceptions are the released cells that the layout stage
+# removed; the configuration is rewritten and must then be committed
+eco2-except: $(ECO2_FINAL).gds
+	python3 scripts/eco2_except.py $(dir $(ECO2_FINAL))changes.txt $(ECO2_SIGNOFF)
 
 # ============================================================================
 # Reports

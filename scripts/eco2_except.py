@@ -4,10 +4,11 @@
 # ----------------------------------------------------------------------------
 """Write the released cells that ECO 2 removes into the frozen check's except list.
 
-Usage: eco2_except.py REMOVED.txt CONFIG.toml
+Usage: eco2_except.py CHANGES.txt CONFIG.toml
 
-REMOVED.txt is the layout stage's list, one instance name per line. The
-except array of CONFIG.toml is replaced in place, and the run stops if the
+CHANGES.txt is the layout stage's record beside the ECO database, whose
+lines "removed NAME MASTER (placement)" name the released cells taken out.
+The except array of CONFIG.toml is replaced in place, and the run stops if the
 array is missing or the list is empty. A name with a bus index becomes a
 pattern with * in place of each bracket.
 """
@@ -18,8 +19,12 @@ from pathlib import Path
 
 def main():
     if len(sys.argv) != 3:
-        sys.exit("usage: eco2_except.py REMOVED.txt CONFIG.toml")
-    names = [line.strip() for line in Path(sys.argv[1]).read_text().splitlines() if line.strip()]
+        sys.exit("usage: eco2_except.py CHANGES.txt CONFIG.toml")
+    names = []
+    for line in Path(sys.argv[1]).read_text().splitlines():
+        fields = line.split()
+        if len(fields) > 3 and fields[0] == "removed" and fields[3].startswith("("):
+            names.append(fields[1])
     if not names:
         sys.exit(f"eco2_except: FAIL: {sys.argv[1]} lists no cell")
     config = Path(sys.argv[2])

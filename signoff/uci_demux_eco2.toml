@@ -21,9 +21,9 @@ gds   = "$build/eco2/final/uci_demux.gds"
 
 # The ECO starts from the release-1.1 layout that make rebuilds from the
 # locked RTL and ECO 1's patches. It may remove only the released cells of
-# the cones that the change replaces, listed below by scripts/eco2_except.py
-# from the layout stage's record (released_removed.txt beside the ECO
-# database); no released cell moves or changes size.
+# the cones that the change replaces, listed below by make eco2-except from
+# the layout stage's record (changes.txt beside the ECO database); no
+# released cell moves or changes size.
 [frozen]
 start  = "$build/eco1/final/uci_demux.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
