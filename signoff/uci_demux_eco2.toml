@@ -355,53 +355,53 @@ except = ["_097870_", "_098130_", "_098701_", "_098702_", "_098703_", "_098704_"
           "hold16203", "hold16206", "hold16207", "hold16208", "hold16209", "hold16210", "hold16216", "hold16220",
           "hold16855", "ldpc_begun*0*$_SDFFE_PP0P_", "ldpc_begun*1*$_SDFFE_PP0P_", "ldpc_started_last*0*$_SDFF_PP0_", "ldpc_started_last*1*$_SDFF_PP0_", "load_slew10275", "polar_started*0*$_SDFFE_PP0P_", "polar_started*1*$_SDFFE_PP0P_",
           "polar_tag_generation*0*$_SDFFE_PP0P_", "polar_tag_generation*1*$_SDFFE_PP0P_", "prior_ldpc_begun*0*$_SDFFE_PP0P_", "prior_ldpc_begun*1*$_SDFFE_PP0P_", "prior_polar_begun*0*$_SDFFE_PP0P_", "prior_polar_begun*1*$_SDFFE_PP0P_", "rebuffer12964", "rebuffer13258",
-          "rebuffer13269", "rebuffer13317", "rebuffer13318", "rebuffer13327", "rebuffer13328", "rebuffer13415", "rebuffer13436", "rebuffer13483",
-          "rebuffer13487", "rebuffer13496", "rebuffer13920", "rebuffer14038", "rebuffer14040", "rebuffer1679", "rebuffer1758", "rebuffer1759",
-          "rebuffer1760", "rebuffer18494", "rebuffer18495", "rebuffer18496", "rebuffer18497", "rebuffer18498", "rebuffer18508", "rebuffer18509",
-          "rebuffer18511", "rebuffer18512", "rebuffer18516", "rebuffer3293", "rebuffer3296", "rebuffer3297", "rebuffer3298", "rebuffer3299",
-          "rebuffer3488", "rebuffer3509", "rebuffer3592", "rebuffer3593", "rebuffer3594", "rebuffer3595", "rebuffer3596", "rebuffer3597",
-          "rebuffer3598", "rebuffer3599", "rebuffer3600", "rebuffer3601", "rebuffer3602", "rebuffer3603", "rebuffer3604", "rebuffer3605",
-          "rebuffer3606", "rebuffer3714", "rebuffer3747", "rebuffer3748", "rebuffer3749", "rebuffer3750", "rebuffer3751", "rebuffer3752",
-          "rebuffer3753", "rebuffer3754", "rebuffer3755", "rebuffer3756", "rebuffer3757", "rebuffer3758", "rebuffer3759", "rebuffer4299",
-          "rebuffer4300", "rebuffer4301", "rebuffer4302", "rebuffer4303", "rebuffer4304", "rebuffer4306", "rebuffer4307", "rebuffer4309",
-          "rebuffer4310", "rebuffer4312", "rebuffer4313", "rebuffer4319", "rebuffer4320", "rebuffer4321", "rebuffer4322", "rebuffer4323",
-          "rebuffer4324", "rebuffer4328", "rebuffer4329", "rebuffer4330", "rebuffer4331", "rebuffer4332", "rebuffer4626", "rebuffer4632",
-          "rebuffer4635", "rebuffer4636", "rebuffer4646", "rebuffer4647", "rebuffer4648", "rebuffer4649", "rebuffer4650", "rebuffer4651",
-          "rebuffer4658", "rebuffer4697", "rebuffer4749", "rebuffer4750", "rebuffer4776", "rebuffer4777", "rebuffer4778", "rebuffer4779",
-          "rebuffer4817", "rebuffer4819", "rebuffer4820", "rebuffer4822", "rebuffer4824", "rebuffer4825", "rebuffer4826", "rebuffer4837",
-          "rebuffer4838", "rebuffer4839", "rebuffer4848", "rebuffer4849", "rebuffer4850", "rebuffer4851", "rebuffer4852", "rebuffer4853",
-          "rebuffer4854", "rebuffer4855", "rebuffer4861", "rebuffer4862", "rebuffer4863", "rebuffer4876", "rebuffer4877", "rebuffer5272",
-          "rebuffer5273", "rebuffer7349", "rebuffer7355", "rebuffer7356", "rebuffer7357", "rebuffer7359", "rebuffer7361", "rebuffer7362",
-          "rebuffer7363", "rebuffer7651", "rebuffer7964", "rebuffer7965", "rebuffer7966", "rebuffer7967", "rebuffer7969", "rebuffer7970",
-          "rebuffer7971", "rebuffer7975", "rebuffer7976", "rebuffer8032", "rebuffer8135", "rebuffer8169", "rebuffer8170", "rebuffer8299",
-          "rebuffer8300", "rebuffer8301", "rebuffer8302", "rebuffer8303", "rebuffer8314", "rebuffer8315", "rebuffer8943", "rebuffer8944",
-          "rebuffer8989", "rebuffer8990", "rebuffer9023", "rebuffer9024", "rebuffer9025", "rebuffer9026", "rebuffer9027", "rebuffer9028",
-          "rebuffer9029", "rebuffer9030", "rebuffer9031", "rebuffer9160", "rebuffer9210", "rebuffer9211", "rebuffer9223", "rebuffer9229",
-          "rebuffer9284", "rebuffer9289", "rebuffer9305", "rebuffer9418", "rebuffer9476", "rebuffer9584", "remap11806", "remap11807",
-          "remap11808", "remap11905", "remap11951", "remap11952", "remap11970", "remap11971", "remap11994", "remap12035",
-          "remap12124", "remap12158", "remap12159", "remap12181", "remap12182", "remap12190", "remap12194", "remap12207",
-          "remap12208", "remap12211", "remap12212", "remap12253", "remap12254", "remap12255", "remap12256", "remap12264",
-          "remap12265", "remap12278", "remap12283", "remap12316", "remap12317", "remap12318", "remap12319", "remap12320",
-          "remap12321", "remap12322", "remap12323", "remap12324", "remap12325", "remap12326", "remap12327", "remap12328",
-          "remap12329", "remap12330", "remap12349", "remap12350", "remap12351", "remap12352", "remap12353", "remap12369",
-          "remap12370", "remap12371", "remap12372", "remap12373", "remap12374", "remap12375", "remap12376", "remap12377",
-          "remap12378", "remap12379", "remap12386", "remap12387", "remap12388", "remap12401", "remap12402", "remap12416",
-          "remap12417", "remap12418", "remap12419", "remap12420", "remap12421", "remap12428", "remap12429", "remap12432",
-          "remap13528", "remap13529", "remap13541", "remap13542", "remap13552", "remap13556", "remap13557", "remap13575",
-          "remap13582", "remap13583", "remap13587", "remap13588", "remap13589", "remap13590", "remap13591", "remap13592",
-          "remap13593", "remap13594", "remap13595", "remap13596", "u_corner_turn.out_entry$_SDFFE_PP0P_"]
+          "rebuffer13269", "rebuffer13317", "rebuffer13318", "rebuffer13415", "rebuffer13436", "rebuffer13483", "rebuffer13487", "rebuffer13496",
+          "rebuffer13920", "rebuffer14038", "rebuffer14040", "rebuffer1679", "rebuffer1758", "rebuffer1759", "rebuffer1760", "rebuffer18494",
+          "rebuffer18495", "rebuffer18496", "rebuffer18497", "rebuffer18498", "rebuffer18511", "rebuffer18512", "rebuffer18516", "rebuffer3293",
+          "rebuffer3296", "rebuffer3297", "rebuffer3298", "rebuffer3299", "rebuffer3488", "rebuffer3509", "rebuffer3592", "rebuffer3593",
+          "rebuffer3594", "rebuffer3595", "rebuffer3596", "rebuffer3597", "rebuffer3598", "rebuffer3599", "rebuffer3600", "rebuffer3601",
+          "rebuffer3602", "rebuffer3603", "rebuffer3604", "rebuffer3605", "rebuffer3606", "rebuffer3714", "rebuffer3747", "rebuffer3748",
+          "rebuffer3749", "rebuffer3750", "rebuffer3751", "rebuffer3752", "rebuffer3753", "rebuffer3754", "rebuffer3755", "rebuffer3756",
+          "rebuffer3757", "rebuffer3758", "rebuffer3759", "rebuffer4299", "rebuffer4300", "rebuffer4301", "rebuffer4302", "rebuffer4303",
+          "rebuffer4304", "rebuffer4306", "rebuffer4307", "rebuffer4309", "rebuffer4310", "rebuffer4312", "rebuffer4313", "rebuffer4319",
+          "rebuffer4320", "rebuffer4321", "rebuffer4322", "rebuffer4323", "rebuffer4324", "rebuffer4328", "rebuffer4329", "rebuffer4330",
+          "rebuffer4331", "rebuffer4332", "rebuffer4626", "rebuffer4632", "rebuffer4635", "rebuffer4636", "rebuffer4646", "rebuffer4647",
+          "rebuffer4648", "rebuffer4649", "rebuffer4650", "rebuffer4651", "rebuffer4658", "rebuffer4697", "rebuffer4749", "rebuffer4750",
+          "rebuffer4776", "rebuffer4777", "rebuffer4778", "rebuffer4779", "rebuffer4817", "rebuffer4819", "rebuffer4820", "rebuffer4822",
+          "rebuffer4824", "rebuffer4825", "rebuffer4826", "rebuffer4837", "rebuffer4838", "rebuffer4839", "rebuffer4848", "rebuffer4849",
+          "rebuffer4850", "rebuffer4851", "rebuffer4852", "rebuffer4853", "rebuffer4854", "rebuffer4855", "rebuffer4861", "rebuffer4862",
+          "rebuffer4863", "rebuffer4876", "rebuffer4877", "rebuffer5272", "rebuffer5273", "rebuffer7349", "rebuffer7355", "rebuffer7356",
+          "rebuffer7357", "rebuffer7359", "rebuffer7361", "rebuffer7362", "rebuffer7363", "rebuffer7651", "rebuffer7964", "rebuffer7965",
+          "rebuffer7966", "rebuffer7967", "rebuffer7969", "rebuffer7970", "rebuffer7971", "rebuffer7975", "rebuffer7976", "rebuffer8032",
+          "rebuffer8135", "rebuffer8169", "rebuffer8170", "rebuffer8299", "rebuffer8300", "rebuffer8301", "rebuffer8302", "rebuffer8303",
+          "rebuffer8314", "rebuffer8315", "rebuffer8943", "rebuffer8944", "rebuffer8989", "rebuffer8990", "rebuffer9023", "rebuffer9024",
+          "rebuffer9025", "rebuffer9026", "rebuffer9027", "rebuffer9028", "rebuffer9029", "rebuffer9030", "rebuffer9031", "rebuffer9160",
+          "rebuffer9210", "rebuffer9211", "rebuffer9223", "rebuffer9229", "rebuffer9284", "rebuffer9289", "rebuffer9305", "rebuffer9418",
+          "rebuffer9476", "rebuffer9584", "remap11806", "remap11807", "remap11808", "remap11905", "remap11951", "remap11952",
+          "remap11970", "remap11971", "remap11994", "remap12035", "remap12124", "remap12158", "remap12159", "remap12181",
+          "remap12182", "remap12190", "remap12194", "remap12207", "remap12208", "remap12211", "remap12212", "remap12253",
+          "remap12254", "remap12255", "remap12256", "remap12264", "remap12265", "remap12278", "remap12283", "remap12316",
+          "remap12317", "remap12318", "remap12319", "remap12320", "remap12321", "remap12322", "remap12323", "remap12324",
+          "remap12325", "remap12326", "remap12327", "remap12328", "remap12329", "remap12330", "remap12349", "remap12350",
+          "remap12351", "remap12352", "remap12353", "remap12369", "remap12370", "remap12371", "remap12372", "remap12373",
+          "remap12374", "remap12375", "remap12376", "remap12377", "remap12378", "remap12379", "remap12386", "remap12387",
+          "remap12388", "remap12401", "remap12402", "remap12416", "remap12417", "remap12418", "remap12419", "remap12420",
+          "remap12421", "remap12428", "remap12429", "remap12432", "remap13528", "remap13529", "remap13541", "remap13542",
+          "remap13552", "remap13556", "remap13557", "remap13575", "remap13582", "remap13583", "remap13587", "remap13588",
+          "remap13589", "remap13590", "remap13591", "remap13592", "remap13593", "remap13594", "remap13595", "remap13596",
+          "u_corner_turn.out_entry$_SDFFE_PP0P_"]
 reason = "the gates of the released next-state cones that the change replaces, ECO 1's among them, the fifteen registers that the twice-patched RTL no longer holds, and logic left dead by both"
 
 # ============================================================================
 # Targets of the change
 # ============================================================================
 
-# The netlist change copies 2,877 gates, adds 26 registers and 6 reset taps,
-# and the layout stage's repair and hold pads add more: 3,344 cells in all,
-# so up to 3,700 allows for a repair that differs. It removes 2,901 released
+# The netlist change copies 2,858 gates, adds 26 registers and 8 reset taps,
+# and the layout stage's repair and hold pads add more: 3,456 cells in all,
+# so up to 3,700 allows for a repair that differs. It removes 2,897 released
 # cells. Released cells are locked and keep their size, and none may move.
-# The router routed 3,834 released nets again. The frozen check counts every
-# net whose wiring differs, 10,035 on a trial of this change (2.6 times the
+# The router routed 3,915 released nets again. The frozen check counts every
+# net whose wiring differs, 10,224 on this change's layout (2.6 times the
 # router's count, against 2.2 in ECO 1), so up to 11,000 allows for another
 # repair.
 [[goal]]
