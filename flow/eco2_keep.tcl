@@ -185,17 +185,7 @@ proc keep_away_add {names} {
                                               : [list [expr {$b0 - $space}] [expr {$b1 + $space}]]}]
             }
         }
-        set start [expr {$along_x ? $x0 : $y0}]
-        set end   [expr {$along_x ? $x1 : $y1}]
-        foreach piece [open_stretches $start $end $cuts] {
-            lassign $piece from to
-            if {$to - $from < 2 * [$layer getPitch]} continue
-            if {$along_x} {
-                lappend obstructions [odb::dbObstruction_create $block $layer $from $y0 $to $y1]
-            } else {
-                lappend obstructions [odb::dbObstruction_create $block $layer $x0 $from $x1 $to]
-            }
-        }
+        lappend obstructions {*}[obstruct_open $block $layer $along_x $x0 $y0 $x1 $y1 $cuts]
     }
     puts "eco2: [llength $obstructions] obstructions beside [llength $names] nets of the bounded reset paths"
     return [keep_away_check $obstructions]
@@ -250,17 +240,7 @@ proc keep_away_check {obstructions} {
                 continue
             }
             odb::dbObstruction_destroy $obstruction
-            set start [expr {$along_x ? $x0 : $y0}]
-            set end   [expr {$along_x ? $x1 : $y1}]
-            foreach piece [open_stretches $start $end $cuts] {
-                lassign $piece from to
-                if {$to - $from < 2 * [$layer getPitch]} continue
-                if {$along_x} {
-                    lappend kept [odb::dbObstruction_create $block $layer $from $y0 $to $y1]
-                } else {
-                    lappend kept [odb::dbObstruction_create $block $layer $x0 $from $x1 $to]
-                }
-            }
+            lappend kept {*}[obstruct_open $block $layer $along_x $x0 $y0 $x1 $y1 $cuts]
         }
         set obstructions $kept
     }
@@ -283,6 +263,24 @@ proc open_stretches {start end cuts} {
     }
     if {$start < $end} { lappend pieces [list $start $end] }
     return $pieces
+}
+
+# Obstructions on the stretches of a strip that no cut covers, each at
+# least two pitches long
+proc obstruct_open {block layer along_x x0 y0 x1 y1 cuts} {
+    set start [expr {$along_x ? $x0 : $y0}]
+    set end   [expr {$along_x ? $x1 : $y1}]
+    set made {}
+    foreach piece [open_stretches $start $end $cuts] {
+        lassign $piece from to
+        if {$to - $from < 2 * [$layer getPitch]} continue
+        if {$along_x} {
+            lappend made [odb::dbObstruction_create $block $layer $from $y0 $to $y1]
+        } else {
+            lappend made [odb::dbObstruction_create $block $layer $x0 $from $x1 $to]
+        }
+    }
+    return $made
 }
 
 proc keep_away_remove {obstructions} {

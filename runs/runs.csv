@@ -34,3 +34,6 @@ signoff_d3,closure.rst,signoff,29.5,0,8.9,0,0,18274.7,make signoff from a clean 
 eco1_e2,eco1.rst,eco,23.6,,5.9,,0,,make eco1-signoff from a clean clone of commit 6df599f: release 1.0 rebuilt with the same DEF and ECO 1 applied (193 cells added, 32 removed); the sign-off command refused --release with --record; its ECO layout gave make eco1-report (flow extraction), eco1-views and eco1-views-check
 eco1_e4,eco1.rst,signoff,29.5,0,5.9,0,0,18293.0,make eco1-signoff from a clean clone of commit 9cb4b79: release 1.0 rebuilt with the same DEF, ECO 1 applied (ECO DEF as eco1_e2); SIGNOFF PASS uci_demux_eco1 29 checks with --record; own checks on the ECO layout
 eco1_r5,eco1.rst,signoff,29.5,0,5.9,0,0,18293.0,make eco1-release from a clean clone of commit 8079a2b (record of eco1_e4 committed): release 1.0 rebuilt with the same DEF, ECO 1 applied (ECO DEF as eco1_e4); SIGNOFF PASS uci_demux_eco1 30 checks with --release, record compared
+eco2_f1,eco2.rst,signoff,,,,,,,signoff --only lock design bench coverage mutants on the twice-patched copy of commit ecda634: pass; lines 98.9% branches 97.5%; mutants 90.0% and 90.0% (5 survivors)
+eco2_d1,eco2.rst,signoff,,,,,,,whole sign-off of uci_demux_eco2 without --record on commit 7b4eb24 and a trial ECO 2 layout (ECO DEF 921ab4fd); stopped after 92 min with lock size structure design frozen equiv bench coverage gatesim grid placement passed and the rest not reported
+eco2_l3,eco2.rst,eco,17.3,,9.7,,0,,make eco2 on commit 7c49b66 with the release-1.1 database of eco1_r5: ECO DEF 557e8625 (a repeat gave the same); 3456 cells added 2897 removed; make eco2-report (flow extraction) and eco2-views and eco2-views-check pass; frozen check passes (10224 nets rerouted)

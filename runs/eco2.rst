@@ -1,0 +1,436 @@
+..
+   ----------------------------------------------------------------------------
+   eco2.rst : ECO 2 on the release-1.1 layout
+   ----------------------------------------------------------------------------
+
+=====================================
+ECO 2 on Release 1.1
+=====================================
+
+1. Failing runs
+===============
+
+Release 1.1 was handed over with four discard faults found by reading and no
+run behind them (design review rows DR-23 to DR-26). A directed run was
+written from the Pipsissewa-UCIDM Port Interface for each, with a control run
+that sends the same traffic with the case just missed. Each case run samples
+the core's state through the wrapper at the edge that decides it, fails if
+the case was not reached, and checks at the ports what sections 7.2 and 7.3
+of the Port Interface require. DR-24 and DR-25 arise with the polar port
+stalled alone, so both also run with no reset at all. The runs are a patch in
+``eco/`` (``eco2_bench.patch``), applied after ECO 1's patches, and the
+wrapper has one version for each release because the slot state has other
+names in each.
+
+Two reviews of the corrected rules (section 4) added a run for a slot cut by
+a late check in the entry of a queued tag (DR-27) and three runs in a wrapper
+that samples only the input side, for two faults of the early slot start
+that releases 1.0 and 1.1 share (DR-29, DR-31). ``make eco2-bench-released``
+runs the bench on the release-1.1 RTL. The table gives its result (seed of
+each run's name), and the lines below it are the first errors of each
+failing run.
+
+======================  ==================================================  ===========  ===========
+Run                     Case                                                Release 1.1  Release 1.2
+======================  ==================================================  ===========  ===========
+late_tile_take          a released slot's first LDPC beat leaves after its  2 errors     passes
+                        entry took the slot after next (DR-23)
+tag_generation_wrap     a polar tag waits while its entry is taken twice    1 error      passes
+                        (DR-24)
+tag_queue_overrun       a third slot's first field ready for polar while    2 errors     passes
+                        two tags wait (DR-25)
+turn_unstarted_ahead    a slot not started in the corner turn ahead of a    1 error      passes
+                        slot started on polar (DR-26)
+illegal_take            a stray beat 0 or a slot cut by a late check in     2 errors     passes
+                        the entry of a queued tag (DR-27)
+early_count             a slot started early after one of two data beats    1 error      passes
+                        (DR-29)
+early_shorter           a slot of two data beats started early after a      57 errors    passes
+                        longer one (DR-29)
+early_check_edge        an early slot's last data beat taken in CHECK       5 errors     passes
+                        (DR-31)
+======================  ==================================================  ===========  ===========
+
+::
+
+   late_tile_take
+   3205.126 ns ERROR slot 3 (last): ldpc 0 beats, not whole, although it had not started and no
+     started slot ahead of it had beats in the block at the reset
+   tag_generation_wrap
+   1271.205 ns ERROR polar, slot 1 (b): starts after the reset that discarded it
+   tag_queue_overrun
+   1425.724 ns ERROR polar, slot 5 (b): starts after the reset that discarded it
+   2122.724 ns ERROR polar, slot 7 (d): partly sent, although the reset came before it started
+   turn_unstarted_ahead
+   1547.030 ns ERROR slot 1 (p): ldpc 0 beats, not whole, although it had not started and no
+     started slot ahead of it had beats in the block at the reset
+   illegal_take
+   1046.223 ns ERROR polar, slot 1 (b): starts after the reset that discarded it
+   early_count
+   9110.715 ns ERROR slot 7 (late_3): all 6 west beats accepted, yet after 5 us ldpc has 0 of 2
+     beats and polar 1 of 1 fields
+   early_shorter
+   2061.641 ns ERROR ldpc, slot 1 (late_0_0): beat 0 (block 0 position 0): lane 0 is -13, expected 15
+   7105.622 ns ERROR slot 2 (behind_0_0): not whole at the ports, 4 of 4 west beats accepted,
+     ldpc 0 of 2 beats, polar 0 of 0 fields
+   early_check_edge
+   6829.539 ns ERROR ldpc, slot 19 (late_45): beat 0 (block 0 position 0): lane 0 is -5, expected 6
+   11922.093 ns ERROR slot 20 (behind_45): not whole at the ports, 4 of 4 west beats accepted,
+     ldpc 0 of 2 beats, polar 0 of 0 fields
+
+Every control run passes on both releases. The runs with no reset
+(tag_generation_wrap_no_reset, tag_queue_overrun_no_reset) pass on release
+1.1 with every beat compared with the model, so the tag queue and the
+generation bit change nothing at the ports without a reset, and DR-24 and
+DR-25 keep their medium severity. The covers that release 1.0 left out pass
+on both releases: contributions asserts the count of contributions at every
+mother-code position of 22 fields (DR-3), and fails with 22 errors when the
+expected count of position 0 is raised by one; config_index sends
+configuration beats with index 2 and 3 at the full demapper rate (DR-15).
+stall_limits holds each east port, and then both, until the west port
+stalls, with the smallest legal slots and slots without UCI between them.
+
+2. Cause
+========
+
+Release 1.1 kept the start state of a slot by its slot entry, with a one-bit
+generation for queued polar tags and one pair of flags for the slot that
+last left each entry. A released slot whose first tile left after its entry
+took the slot after next therefore marked the new slot as begun (DR-23). A tag
+that waited while slots without UCI passed matched its entry's generation
+again after two takes (DR-24). With the polar port stalled, polar rate
+recovery holds fields of four slots, and a third slot handed over
+overwrote the head of the two-place tag queue (DR-25). The corner turn could
+drop tiles only from its head, so a slot not started ahead of a started one
+was discarded with it (DR-26). A slot begun early that failed a later check
+counted as a take of its entry although no slot held it (DR-27).
+
+``slot_config`` judged the end of an early slot's data beats against
+``slot_beats`` before the slot's own length was loaded, so after a slot of
+two data beats a longer slot lost its last beats and the data walker waited
+for them, and after a longer slot a slot of two beats went on forwarding
+past its end (DR-29). A last beat taken in the CHECK cycle itself left the
+slot in FORWARD with an end test that never matched (DR-31).
+
+3. Fix
+======
+
+The RTL patch ``eco/eco2_rtl.patch`` changes the slot tracking of the top,
+the corner turn's dropping and the end of an early slot.
+
+- Each entry keeps two flags (LDPC begun, polar begun) for its current slot
+  and the last two slots released from it, by age. A release moves the flags
+  one age up. Ages count releases, not slot begins.
+- Every tile and queued polar tag carries its slot's entry and age. A tile's
+  first beat sets the flag at its own age, and a tag three or more releases
+  old counts as started.
+- At the decision, tiles of started slots are marked and dropped when due,
+  so the tiles of a slot not started ahead of them leave whole. Only the
+  valid flag and the emission state see discards. The beat fields follow
+  the tile due as in release 1.1, which keeps the output register's data
+  cones as they were.
+- A slot's first field waits in the UCI walker while both tag places are
+  taken.
+- The end of an early slot is judged once its own length is loaded, a last
+  beat taken in CHECK ends the slot there, and FORWARD ends on the count
+  reaching the length.
+
+Sections 2.5 and 2.6 of the Pipsissewa-UCIDM Specification give the
+corrected rules, and sections 5, 7.2 and 8 of the Port Interface state the
+order of the abort beat after a reset and that every other legal slot comes
+out whole. On the patched copy, ``make eco2-bench-sim`` passes all 44 runs:
+the twelve of the bench, 21 in the wrapper, the five sweeps of the review
+and six input-side runs.
+
+4. Review of the corrected rules
+================================
+
+The corrected discard rule was worked through concrete cases by a review
+with no part in the change, on the RTL and by simulation: a reset in every
+cycle from two before each release to two after it and around each take,
+each east port, both or neither stalled until every buffer ahead of it was
+full, the smallest slots with and without UCI, a slot cut by a late check
+and a stray beat 0. The four sweeps are runs of the bench (review_ldpc,
+review_polar, review_both, review_ready). Each checks every pass at the
+ports against the rule's own definition of started, and asserts where the
+reset landed. They passed 491 reset placements with no error on the first version of the
+patch, and pass on the final one. The age
+bounds held: tiles reached ages 0 to 2 and tags 0 to 3 at the decisions, and
+no tile was released past age 2. The hold of a first field for a tag place
+never acted in the sustained run (review_hold_workload), and with the polar
+port stopped it waited and then drained, with no deadlock.
+
+The review found three rows. DR-28: with the fix of DR-26 the abort beat
+after a reset can precede every beat of a slot kept whole that is older than
+a discarded slot started only on polar. The abort beat cancels nothing of
+that slot, which had not started, and section 5 of the Port Interface now
+states the order after a reset; run review_abort_order, written against the
+former wording, is kept as written and fails with 1 error. DR-29: the
+sweeps found a hang that releases 1.0 and 1.1 share, traced to the end of an
+early slot judged against the length of the slot before. DR-30: the
+sustained run drawn from another seed stalls the input for one cycle, on
+release 1.1 as on release 1.2.
+
+A second review with no part in the change worked the fix of DR-29 through
+every slot size from the smallest legal slot upward, early and late slots,
+the slot before smaller, equal and larger, the first slot after each reset,
+gaps between the configuration beats and the first data beats, a demapper
+reset in every state and a late check failure. It found DR-31 (a last beat
+taken in CHECK, high, fixed in this ECO) and DR-32 (a stray data beat after
+a slot of two data beats, low, open with run early_stray), and confirmed the
+sustained run's figures (4,451 cycles, no input stall).
+
+Open rows and their runs are run by ``make eco2-open-runs``: early_stray
+(DR-32), review_abort_order (DR-28) and the sustained run at seed 504697117
+(DR-30), each failing in its case run.
+
+5. The change on the routed database
+====================================
+
+``make eco2`` starts from the release-1.1 database that ``make eco1`` builds,
+and first checks the SHA-256 of its DEF against that of runs ``eco1_e2``,
+``eco1_e4`` and ``eco1_r5`` (``eco1-check``). It synthesizes the
+twice-patched copy with the release's own script and settings, and lists
+every next state that differs from the release-1.1 synthesis with the
+equivalence checker, register by register: 662 endpoints, and 13 more that
+read a register the patched RTL no longer holds. Random simulation found
+only 249 of them, because most differ only in rare states, so the checker's
+list is the one used. A first version drove released nets anew where a
+random draw showed every endpoint behind them agreeing, as ECO 1 did. With
+this change each further draw found endpoints that such a net broke, so the
+change is now copied without any net driven anew.
+
+Every changed endpoint is rewired to a copy of its logic from the
+twice-patched synthesis, made on the release-1.1 layout's netlist. A layout
+net is reused only where its cone has the same structure. A new load on the
+core's reset copies reads, through a buffer of its own, a released net of
+the same function, chosen among those that lie on no bounded reset path. The edited netlist is simulated
+from random values and proved equal to the twice-patched synthesis before
+the layout is touched. Registers are matched by their settled values,
+because one register that release 1.0 holds at a constant
+(``u_field_addr_gen.u_map.m_tail[100]``) is dropped by later syntheses.
+
+``flow/eco2.tcl`` applies the change as ECO 1's stage did. Released cells,
+ECO 1's included, are locked and marked untouchable. New cells are legalized
+into free sites, each new register takes the CLK_CORE leaf of its nearest
+released driver outside the offset groups and is stitched into the nearest
+scan link on it, and the fifteen registers that the patched RTL drops are
+removed with their scan links closed. Dead released logic is swept. The
+touched paths are repaired by sizing and buffering new cells, only the
+touched nets are routed again, and the fill is placed again before the GDS
+is merged. The routed netlist is simulated and proved against the
+twice-patched synthesis again, and ``changes.txt`` beside the final
+database lists every cell added, removed, resized and moved and every net
+rerouted.
+
+Hold is repaired to 10 ps at FF on every path that ECO 1 or ECO 2 touched
+and on no other released path. The repair command cannot be held to those
+paths, so ``flow/eco2_hold.tcl`` pads each touched end under the margin with
+a buffer of the fastest flavour that reaches it. The two scan links of
+ECO 1's registers, which held 5.9 and 6.8 ps, were padded to 14.7 and
+15.6 ps at a cost of 15 ps of their 800 ps of setup at SS. While the
+touched nets are routed, the free tracks beside every wire of the six
+bounded reset paths are obstructed (``flow/eco2_keep.tcl``), and the
+obstructions are removed after (section 7).
+
+==========================  =========  ================================================
+Figure                      ECO 2      Counted by
+==========================  =========  ================================================
+Endpoints changed           675        the change (``change/patch.log``)
+Gates copied                2,858      the change
+Registers added, dropped    26, 15     the change
+Released nets driven anew   0          the change
+Reset taps                  8          the change
+Cells added                 3,456      the layout stage's record (``changes.txt``)
+Cells removed               2,897      the layout stage's record (ECO 1's among them)
+Cells resized, moved        0, 0       the layout stage's record
+Nets routed again           3,915      the layout stage's record
+Nets rerouted               10,224     the sign-off command's frozen check
+==========================  =========  ================================================
+
+The figures are those of run ``eco2_l3``, ``make eco2`` on commit 7c49b66
+with the release-1.1 database of run ``eco1_r5``. Its ECO DEF has the
+SHA-256 557e8625..., which a repeat of the layout stage gave again.
+
+The change is far larger than ECO 1's. Its RTL touches the term that stops
+the receive of a discarded slot, the handshake between the UCI walker and
+polar rate recovery, and the state machine of ``slot_config``, and each of
+these reaches wide registers (the input FIFO's read data, the captured
+configuration, the descrambler's state) whose logic is copied whole.
+
+6. Function checks on the patched copy
+======================================
+
+The sign-off command's function checks ran on the patched copy with
+``--only lock,design,bench,coverage,mutants`` on commit ecda634 (run
+``eco2_f1``): lock, design and bench (18 items) pass, coverage is 98.9% of
+lines and 97.5% of branches, and 90.0% of all mutants and 90.0% of the
+control mutants are caught, against bars of 90%, 85% and 70%. Five mutants
+survived. Two of them are release 1.0's (``write_subcarriers`` in
+``slot_config`` and the read-side clear of the LDPC FIFO), which change
+nothing at the ports. The three new ones were worked through:
+
+- The end row of a field past row 1,024 (``field_uci_walker``): run fields
+  now takes a HARQ-ACK whose rows end 1,056 rows into its slot, which fails
+  with 16 errors when the mutation is applied by hand.
+- The block on loading the corner turn's output register in the cycle of a
+  discard: run reset_dec now resets in the cycle in which a slot's last
+  tile completes into an empty output register, which fails with the
+  mutation ("beat outside any slot") on four seeds.
+- ``request_busy`` in the field handshake of polar rate recovery: no legal
+  traffic tells it apart, because the walker offers the next field only
+  after the last response of the one before, some 15 cycles after the
+  request generator has gone idle.
+
+The two new cases were shown to fail with their mutation in the four-state
+simulator only; the sign-off command's mutant check has not been run on the
+bench that holds them.
+
+7. Before and after
+===================
+
+Each clock group's worst setup slack at SS and worst hold slack at FF are
+given below in ps, on the flow's extraction, for release 1.1 (``make
+eco2-report-base``) and for the ECO 2 layout (``make eco2-report`` on the
+ECO DEF 557e8625... of run ``eco2_l3``). The
+constraints are those of release 1.0 and 1.1: uncertainty, OCV, the SRAM
+derate, the port budgets, loads and driver are unchanged.
+
+==========  ============  ============  ===========  ===========
+Group       Setup SS 1.1  Setup SS 1.2  Hold FF 1.1  Hold FF 1.2
+==========  ============  ============  ===========  ===========
+CLK_CORE    23.6          17.3          5.9          10.1
+CLK_DMP     131.1         131.1         12.4         11.7
+CLK_DEC     41.5          41.5          13.3         13.3
+SCAN_CLK    4,773.2       4,772.8       5.9          9.7
+==========  ============  ============  ===========  ===========
+
+CLK_CORE setup fell by 6.3 ps on the new logic of the change and stays met.
+Every path that either ECO touched holds at least 10 ps at FF. The CLK_CORE
+and func hold minimum is back above 10 ps. The SCAN_CLK figure of 9.7 ps is
+one of nine released paths from ``dmp_data`` to the input FIFO's
+``pin_data_q`` in scan shift, which neither ECO touched and which held 10 ps
+or more in release 1.1 (9.72 to 9.93 ps now). Their data paths are
+unchanged. Their capture clock arrives up to 0.8 ps later, because three
+released CLK_DMP clock nets gained 0.3 to 1.7 fF of coupling from new wires
+routed beside them. The rule that pads only touched paths leaves them as
+they are.
+
+The bounded paths from the reset ports are given below, slack in ps at SS.
+
+============================  ===========  ===========
+Path                          Release 1.1  Release 1.2
+============================  ===========  ===========
+``rst_dec_n`` to polar_valid  41.50        41.50
+``rst_dec_n`` to ldpc_valid   48.46        48.45
+``rst_core_n`` to polar_valid 64.35        64.21
+``rst_core_n`` to ldpc_valid  82.94        82.81
+``rst_core_n`` to dmp_ready   131.10       131.06
+``rst_dmp_n`` to dmp_ready    140.82       140.78
+============================  ===========  ===========
+
+No new load hangs on a net of these paths. Three versions of the flow were
+tried. The first buffered each new load on the reset copies off the
+released net (48.44 ps on ``rst_dec_n`` to ldpc_valid, and 135.3 ps on
+``rst_dmp_n`` to dmp_ready from a tap on that path). The second reads each
+new reset function through a tap from a released net of the same function
+that lies on no bounded path (48.43 ps). The third also obstructs the free
+tracks beside every wire of the six paths while the touched nets are routed
+(the committed flow). What is left, 0.01 ps on ``rst_dec_n`` to ldpc_valid
+and up to 0.14 ps on the others, is coupling from new wires three or more
+tracks away and on the layers above and below. A spacing rule on the
+released nets did not serve, because the router keeps to the rules of the
+nets it routes and not to those of the wires it only passes.
+
+8. Hand-off views
+=================
+
+``make eco2-views`` and ``make eco2-views-check`` ran on the ECO 2 database
+of run ``eco2_l3``, and ``make eco1-views`` on the release-1.1 database for
+the comparison. The views check passes: 1,992 arcs per corner compared at SS
+and FF, worst difference 0.7 ps at SS and 0.3 ps at FF, and the abstract
+agrees with the DEF, with no M7 shape on a reserved track.
+
+Against release 1.1 the pins, the outline and the port budgets are
+unchanged. The abstract has 8,560 M7 obstructions where release 1.1 has
+7,489, because the nets that the change routed use other M7 segments. The
+timing models differ in their table values throughout, by fractions of a
+ps on the port arcs, because every arc is characterized again on the new
+extraction. The mean CLK_DMP arrival that the stand-alone constraints
+reference moved from 193.0 to 194.9 ps at SS and from 134.3 to 135.6 ps at
+FF, with the coupling of new wires onto the CLK_DMP tree (section 7), so the
+reference pin is now ``u_input_fifo.storage[3][92]``. The mean SCAN_CLK
+arrival moved by 0.4 ps at SS and 0.2 ps at FF.
+
+9. Sign-off run on a trial layout
+=================================
+
+Run ``eco2_d1`` is the whole sign-off of ``signoff/uci_demux_eco2.toml``
+without ``--record``, at three jobs, on commit 7b4eb24
+and the layout of the first version of the flow (ECO DEF 921ab4fd..., which
+differs from that of run ``eco2_l3`` in its reset taps and routing). It was
+stopped after 92 minutes to free the memory for the CI run, with the
+results below; the other checks had not reported.
+
+::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  size         2 of 2 items passed, 88 s
+   PASS  structure    7 of 7 items passed, 133 s
+   PASS  design       14 of 14 items passed, 270 s
+   PASS  frozen       6 of 6 items passed, 685 s
+           note: placement: frozen.except allows 2901 changes
+   PASS  equiv        6 of 6 items passed, 1563 s
+   PASS  bench        18 of 18 items passed, 3276 s
+   PASS  coverage     3 of 3 items passed, 4050 s
+   PASS  gatesim      24 of 24 items passed, 5338 s
+   PASS  grid         7 of 7 items passed, 5378 s
+   PASS  placement    4 of 4 items passed, 5417 s
+
+The frozen and goals checks also ran alone on the layout of run
+``eco2_l3``: frozen passes (6 of 6, the 2,897 removed cells excepted), and
+the frozen figures are 3,456 cells added, 2,897 removed, none resized or
+moved and 10,224 nets rerouted, within the goals.
+
+10. What failed or went unchecked
+=================================
+
+- Release 1.2 is not signed off. The decisive runs, ``make eco2-signoff``
+  from a clean clone with ``--record`` and the own checks, and ``make
+  eco2-release`` on the commit that holds that record, have not been made.
+  The whole sign-off ran once on the layout of an earlier version of the
+  flow (section 9), and the own checks have not run on an ECO 2 layout.
+- The bounded reset paths lose 0.01 ps (``rst_dec_n`` to ldpc_valid) to
+  0.14 ps (``rst_core_n`` to polar_valid) at SS against release 1.1, to
+  coupling from new wires (section 7), after three versions of the flow.
+  ``rst_dec_n`` to polar_valid keeps its slack.
+- Nine released scan-shift paths from ``dmp_data`` hold 9.72 to 9.93 ps at
+  FF, under the 10 ps that release 1.1 kept on them, from coupling onto
+  released CLK_DMP clock nets. They are not padded, because neither ECO
+  touched them.
+- The router moves standing wires to make way: 903 released nets outside
+  the edit record changed their wiring, so "only the touched nets are
+  routed" holds for the nets the stage routes but not for every wire. The
+  frozen check counts 10,224 nets whose wiring differs.
+- No released net is driven anew, so the change copies whole cones (2,858
+  gates) where ECO 1 drove three nets anew. A random-draw search for such
+  nets broke rare states and was dropped.
+- The netlist change is proved with registers matched by their settled
+  values, because of one register that release 1.0 holds at a constant.
+  The sign-off command's equiv check proves the layout register by register.
+- The two new cases that kill mutants were shown to fail with their
+  mutation in the four-state simulator only; the mutant check has not run
+  on the bench that holds them.
+- Three survivors of the mutant check are left as equivalent at the ports
+  (section 6), two of them release 1.0's.
+- Open review rows with a failing run: DR-28 (review_abort_order, against
+  the former wording of section 5 of the Port Interface), DR-30 (the
+  sustained run at seed 504697117) and DR-32 (early_stray).
+- ECO 2's change, record and proof scripts (``scripts/eco2_patch.py``,
+  ``scripts/eco2_record.py``, ``flow/eco2_change.tcl``,
+  ``tools/eco2_check.sh``) began as copies of ECO 1's and still share much
+  of their text. ECO 1's are left as they were, so that ``make eco1`` keeps
+  building the release-1.1 layout, and have not been folded into shared
+  ones.
+- The README's picture is still that of release 1.1, and the views were
+  taken from the layout of run ``eco2_l3``, not from a decisive run.
