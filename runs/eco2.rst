@@ -153,10 +153,10 @@ full, the smallest slots with and without UCI, a slot cut by a late check
 and a stray beat 0. The four sweeps are runs of the bench (review_ldpc,
 review_polar, review_both, review_ready). Each checks every pass at the
 ports against the rule's own definition of started, and asserts where the
-reset landed. They passed 491 reset placements with no error on the first version of the
-patch, and pass on the final one. The age
-bounds held: tiles reached ages 0 to 2 and tags 0 to 3 at the decisions, and
-no tile was released past age 2. The hold of a first field for a tag place
+reset landed. They passed 491 reset placements with no error on the first
+version of the patch, and pass on the final one. The age bounds held: tiles
+reached ages 0 to 2 and tags 0 to 3 at the decisions, and no tile was
+released past age 2. The hold of a first field for a tag place
 never acted in the sustained run (review_hold_workload), and with the polar
 port stopped it waited and then drained, with no deadlock.
 
@@ -204,9 +204,9 @@ Every changed endpoint is rewired to a copy of its logic from the
 twice-patched synthesis, made on the release-1.1 layout's netlist. A layout
 net is reused only where its cone has the same structure. A new load on the
 core's reset copies reads, through a buffer of its own, a released net of
-the same function, chosen among those that lie on no bounded reset path. The edited netlist is simulated
-from random values and proved equal to the twice-patched synthesis before
-the layout is touched. Registers are matched by their settled values,
+the same function, chosen among those that lie on no bounded reset path.
+The edited netlist is simulated from random values and proved equal to the
+twice-patched synthesis before the layout is touched. Registers are matched by their settled values,
 because one register that release 1.0 holds at a constant
 (``u_field_addr_gen.u_map.m_tail[100]``) is dropped by later syntheses.
 
@@ -226,9 +226,12 @@ rerouted.
 Hold is repaired to 10 ps at FF on every path that ECO 1 or ECO 2 touched
 and on no other released path. The repair command cannot be held to those
 paths, so ``flow/eco2_hold.tcl`` pads each touched end under the margin with
-a buffer of the fastest flavour that reaches it. The two scan links of
-ECO 1's registers, which held 5.9 and 6.8 ps, were padded to 14.7 and
-15.6 ps at a cost of 15 ps of their 800 ps of setup at SS. While the
+a buffer of the fastest flavour that reaches it. ECO 1's four registers,
+whose scan links held 5.9 and 6.8 ps, are among the fifteen that the
+patched RTL drops, so their links are closed. With an empty RTL patch, the
+stage pads those two links to 14.7 and 15.6 ps at a cost of 15 ps of their
+800 ps of setup at SS. In run ``eco2_l3`` the stage needed no pad, and every
+touched end holds at least 10 ps at FF. While the
 touched nets are routed, the free tracks beside every wire of the six
 bounded reset paths are obstructed (``flow/eco2_keep.tcl``), and the
 obstructions are removed after (section 7).
@@ -295,9 +298,9 @@ Coverage there is again 98.9% of lines and 97.5% of branches.
 Each clock group's worst setup slack at SS and worst hold slack at FF are
 given below in ps, on the flow's extraction, for release 1.1 (``make
 eco2-report-base``) and for the ECO 2 layout (``make eco2-report`` on the
-ECO DEF 557e8625... of run ``eco2_l3``). The
-constraints are those of release 1.0 and 1.1: uncertainty, OCV, the SRAM
-derate, the port budgets, loads and driver are unchanged.
+ECO DEF 557e8625... of run ``eco2_l3``). The constraints are those of
+release 1.0 and 1.1: uncertainty, OCV, the SRAM derate, the port budgets,
+loads and driver are unchanged.
 
 ==========  ============  ============  ===========  ===========
 Group       Setup SS 1.1  Setup SS 1.2  Hold FF 1.1  Hold FF 1.2
