@@ -302,14 +302,18 @@ ECO DEF 557e8625... of run ``eco2_l3``). The constraints are those of
 release 1.0 and 1.1: uncertainty, OCV, the SRAM derate, the port budgets,
 loads and driver are unchanged.
 
-==========  ============  ============  ===========  ===========
-Group       Setup SS 1.1  Setup SS 1.2  Hold FF 1.1  Hold FF 1.2
-==========  ============  ============  ===========  ===========
-CLK_CORE    23.6          17.3          5.9          10.1
-CLK_DMP     131.1         131.1         12.4         11.7
-CLK_DEC     41.5          41.5          13.3         13.3
-SCAN_CLK    4,773.2       4,772.8       5.9          9.7
-==========  ============  ============  ===========  ===========
+==========  ========  ========  ========  =======  =======  =======
+Group       Setup SS  Setup SS  Setup SS  Hold FF  Hold FF  Hold FF
+            1.0       1.1       1.2       1.0      1.1      1.2
+==========  ========  ========  ========  =======  =======  =======
+CLK_CORE    23.6      23.6      17.3      10.0     5.9      10.1
+CLK_DMP     142.3     131.1     131.1     12.4     12.4     11.7
+CLK_DEC     82.7      41.5      41.5      13.3     13.3     13.3
+SCAN_CLK    4,773.4   4,773.2   4,772.8   10.0     5.9      9.7
+==========  ========  ========  ========  =======  =======  =======
+
+The release-1.0 figures are those of ``make report`` in run ``signoff_d3``
+(ECO 1 on Release 1.0, section 8).
 
 CLK_CORE setup fell by 6.3 ps on the new logic of the change and stays met.
 Every path that either ECO touched holds at least 10 ps at FF. The CLK_CORE
@@ -321,6 +325,26 @@ unchanged. Their capture clock arrives up to 0.8 ps later, because three
 released CLK_DMP clock nets gained 0.3 to 1.7 fF of coupling from new wires
 routed beside them. The rule that pads only touched paths leaves them as
 they are.
+
+The clock figures of the project's clock check are compared below
+(insertion delay and skew in ps). The offset table holds every group within
+10.8 ps at SS and 7.7 ps at FF (10.7 and 7.8 ps in releases 1.0 and 1.1).
+
+==========  ======  =========  =========  =========  ====  ====  ====
+Group       Corner  Insertion  Insertion  Insertion  Skew  Skew  Skew
+                    1.0        1.1        1.2        1.0   1.1   1.2
+==========  ======  =========  =========  =========  ====  ====  ====
+CLK_CORE    SS      309.8      309.8      309.8      25.4  25.5  25.4
+CLK_CORE    FF      212.6      212.6      212.6      23.6  23.6  23.5
+CLK_DMP     SS      201.2      201.2      203.3      3.0   3.0   3.8
+CLK_DMP     FF      139.7      139.7      141.0      3.6   3.6   3.8
+CLK_DEC     SS      215.1      215.1      215.3      12.0  12.0  12.2
+CLK_DEC     FF      145.4      145.4      145.5      9.5   9.5   9.6
+==========  ======  =========  =========  =========  ====  ====  ====
+
+CLK_DMP arrives about 2 ps later at SS with the coupling of new wires onto
+three of its released nets, which is also the cause of the nine hold ends
+above.
 
 The bounded paths from the reset ports are given below, slack in ps at SS.
 
