@@ -427,10 +427,24 @@ results below; the other checks had not reported.
    PASS  grid         7 of 7 items passed, 5378 s
    PASS  placement    4 of 4 items passed, 5417 s
 
-The frozen and goals checks also ran alone on the layout of run
-``eco2_l3``: frozen passes (6 of 6, the 2,897 removed cells excepted), and
-the frozen figures are 3,456 cells added, 2,897 removed, none resized or
-moved and 10,224 nets rerouted, within the goals.
+Checks of the sign-off command also ran with ``--only`` on the layout of
+run ``eco2_l3`` (run ``eco2_s4``, on commit 17c955b's configuration):
+
+::
+
+   PASS  frozen       6 of 6 items passed, 488 s
+           note: placement: frozen.except allows 2897 changes
+   PASS  equiv        6 of 6 items passed, 220 s
+   PASS  lvs          7 of 7 items passed, 743 s
+
+The frozen figures are 3,456 cells added, 2,897 removed, none resized or
+moved and 10,224 nets rerouted, within the goals. The slack check had timed
+``func`` at every corner when the session's records were written: worst
+setup +45.0 ps at SS, and worst hold +8.9 ps at FF, on the released path
+from ``u_polar.u_plain.request_position[1]`` to
+``u_field_addr_gen.u_data.available_base[1]``, the path that holds release
+1.0's +8.9 ps. Its ``scan_shift`` corners, where the nine ``dmp_data``
+paths of section 7 lie, and the routing and DRC checks had not reported.
 
 10. What failed or went unchecked
 =================================
