@@ -436,15 +436,19 @@ run ``eco2_l3`` (run ``eco2_s4``, on commit 17c955b's configuration):
            note: placement: frozen.except allows 2897 changes
    PASS  equiv        6 of 6 items passed, 220 s
    PASS  lvs          7 of 7 items passed, 743 s
+   PASS  routing      6 of 6 items passed, 3101 s
+   PASS  slack        39 of 39 items passed, 3578 s
+   figures: period_ns=0.9042 setup_slack_ns=0.028357 hold_slack_ns=0.008891
 
 The frozen figures are 3,456 cells added, 2,897 removed, none resized or
-moved and 10,224 nets rerouted, within the goals. The slack check had timed
-``func`` at every corner when the session's records were written: worst
-setup +45.0 ps at SS, and worst hold +8.9 ps at FF, on the released path
-from ``u_polar.u_plain.request_position[1]`` to
-``u_field_addr_gen.u_data.available_base[1]``, the path that holds release
-1.0's +8.9 ps. Its ``scan_shift`` corners, where the nine ``dmp_data``
-paths of section 7 lie, and the routing and DRC checks had not reported.
+moved and 10,224 nets rerouted, within the goals. The worst setup slack is
++28.4 ps (+29.5 ps in release 1.1), and the worst hold slack at FF is
++8.9 ps in both modes, on the released path from
+``u_polar.u_plain.request_position[1]`` to
+``u_field_addr_gen.u_data.available_base[1]``, the path and figure of
+release 1.0. The nine ``dmp_data`` paths of section 7 are not among the
+worst hold ends of the sign-off timing. The DRC check had not reported when
+the session's records were written.
 
 10. What failed or went unchecked
 =================================
@@ -460,9 +464,10 @@ paths of section 7 lie, and the routing and DRC checks had not reported.
   coupling from new wires (section 7), after three versions of the flow.
   ``rst_dec_n`` to polar_valid keeps its slack.
 - Nine released scan-shift paths from ``dmp_data`` hold 9.72 to 9.93 ps at
-  FF, under the 10 ps that release 1.1 kept on them, from coupling onto
-  released CLK_DMP clock nets. They are not padded, because neither ECO
-  touched them.
+  FF on the flow's extraction, under the 10 ps that release 1.1 kept on
+  them, from coupling onto released CLK_DMP clock nets. They are not
+  padded, because neither ECO touched them. The sign-off timing's worst
+  hold, +8.9 ps, lies elsewhere (section 9).
 - The router moves standing wires to make way: 903 released nets outside
   the edit record changed their wiring, so "only the touched nets are
   routed" holds for the nets the stage routes but not for every wire. The

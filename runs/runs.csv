@@ -38,4 +38,4 @@ eco2_f1,eco2.rst,signoff,,,,,,,signoff --only lock design bench coverage mutants
 eco2_d1,eco2.rst,signoff,,,,,,,whole sign-off of uci_demux_eco2 without --record on commit 7b4eb24 and a trial ECO 2 layout (ECO DEF 921ab4fd); stopped after 92 min with lock size structure design frozen equiv bench coverage gatesim grid placement passed and the rest not reported
 eco2_l3,eco2.rst,eco,17.3,,9.7,,0,,make eco2 on commit 7c49b66 with the release-1.1 database of eco1_r5: ECO DEF 557e8625 (a repeat gave the same); 3456 cells added 2897 removed; make eco2-report (flow extraction) and eco2-views and eco2-views-check pass; frozen check passes (10224 nets rerouted)
 eco2_c1,eco2.rst,ci,,,,,,,make ci from a clean clone of commit 17c955b with an empty HOME: passed in 1506 s; release 1.2 function checks: coverage 98.9% and 97.5%; mutants 93.3% and 95.0%
-eco2_s4,eco2.rst,signoff,45.0,,8.9,,,,signoff --only frozen (and goals) / equiv / lvs / slack / routing drc on the eco2_l3 layout (ECO DEF 557e8625) with the configuration of commit 17c955b: frozen equiv lvs pass; slack func SS setup +45.0 ps and FF hold +8.9 ps when recorded; scan_shift corners routing and drc not reported
+eco2_s4,eco2.rst,signoff,28.4,,8.9,,0,,signoff --only frozen (and goals) / equiv / lvs / slack / routing drc on the eco2_l3 layout (ECO DEF 557e8625) with the configuration of commit 17c955b: frozen equiv lvs routing slack pass (setup +28.4 ps; hold +8.9 ps at FF); drc not reported when recorded
