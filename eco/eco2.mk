@@ -10,8 +10,16 @@ eco2_default_goal := $(.DEFAULT_GOAL)
 ECO2_DIR      := $(BUILD)/eco2
 ECO2_SRC      := $(ECO2_DIR)/src
 ECO2_DESIGN   := $(ECO2_DIR)/design.json
-ECO2_PATCHES  := eco/eco1_rtl.patch eco/eco1_bench.patch eco/eco2_rtl.patch eco/eco2_bench.patch
+ECO2_PATCHES  := eco/eco1_rtl.patch eco/eco1_bench.patch eco/eco2_rtl.patch eco/eco2_bench.patch \
+                 eco/eco2_repair_rtl.patch eco/eco2_repair_bench.patch
 ECO2_SIGNOFF  := signoff/$(TOP)_eco2.toml
+
+# Runs of the slot, framing and reset repairs, each failing on the RTL
+# without eco/eco2_repair_rtl.patch (make eco2-bench-unrepaired)
+ECO2_REPAIR_RUNS := +test=shared_symbol_cycles +test=cut_whole_ldpc_abort +test=cut_whole_polar_abort \
+                    +test=dmp_reset_during_derivation +test=late_check_next_small_ack +test=cut_waiting_tile_abort \
+                    +test=config_index_between_beats +test=core_reset_short_pulse +test=release_phase_stall \
+                    +test=core_reset_closes_ports
 
 # Directed runs of the twice-patched bench beyond its twelve, in the probe
 # wrapper: those of ECO 1 and those of ECO 2
@@ -20,7 +28,8 @@ ECO2_RUNS := $(ECO1_RUNS) +test=late_tile_take +test=late_tile_take_control \
              +test=tag_queue_overrun +test=tag_queue_overrun_control +test=tag_queue_overrun_no_reset \
              +test=turn_unstarted_ahead +test=turn_unstarted_ahead_control \
              +test=illegal_take +test=illegal_take_control \
-             +test=contributions +test=config_index +test=stall_limits
+             +test=contributions +test=config_index +test=stall_limits \
+             $(ECO2_REPAIR_RUNS)
 
 # The bench compiles the runs that sample the design only with a wrapper,
 # since they would multiply the compile time of the sign-off bench
@@ -38,11 +47,15 @@ ECO2_REVIEW_RUNS := +test=review_ldpc +test=review_polar +test=review_both +test
 ECO2_INPUT_RUNS := +test=early_count +test=early_count_control +test=early_shorter +test=early_shorter_control \
                    +test=early_check_edge +test=early_check_edge_control
 
+# The sustained run at the seed that stalled the input for a cycle after
+# the first reset (design review DR-30)
+ECO2_STALL_SEED := 504697117
+
 # Runs of open review rows, which fail on every release and are kept out of
 # the targets above (make eco2-open-runs)
 ECO2_OPEN_RUNS := +test=early_stray +test=early_stray_control
 
-.PHONY: eco2-sources eco2-bench-sim eco2-bench-released eco2-open-runs
+.PHONY: eco2-sources eco2-bench-sim eco2-bench-released eco2-bench-unrepaired eco2-open-runs
 
 # ============================================================================
 # Twice-patched copy
@@ -82,6 +95,8 @@ eco2-bench-sim: $(ECO2_DESIGN)
 	  $(MAKE) --no-print-directory -C $(ECO2_SRC) -f $(CURDIR)/tools/bench.mk bench-sim-one BUILD=$(abspath $(ECO2_DIR)) \
 	    TEST=$$run PROBE=1 PROBE_BENCH_FILE="$(ECO2_PROBE_DEFINE) tb/uci_demux_input_probe_tb.sv" PROBE_BENCH_TOP=uci_demux_input_probe_tb || exit 1; \
 	done
+	$(MAKE) --no-print-directory -C $(ECO2_SRC) -f $(CURDIR)/tools/bench.mk bench-sim-one BUILD=$(abspath $(ECO2_DIR)) \
+	  TEST=workload BENCH_SEED=$(ECO2_STALL_SEED)
 
 # The same runs on the release-1.1 RTL (release 1.0 with ECO 1's patches and
 # ECO 2's bench patch), with a probe wrapper of its own since the release's
@@ -106,6 +121,23 @@ eco2-bench-released:
 	done; \
 	exit $$status
 
+# The bench and the repair runs on the release-1.2 RTL before the repair
+# (both ECO 2 bench patches applied, eco/eco2_repair_rtl.patch left out):
+# the failing runs of the repair's record
+ECO2_UNREPAIRED := $(ECO2_DIR)/unrepaired
+
+eco2-bench-unrepaired:
+	rm -rf $(ECO2_UNREPAIRED)
+	mkdir -p $(ECO2_UNREPAIRED)/tests/cases
+	cp -r rtl tb design.json $(ECO2_UNREPAIRED)/
+	cp tests/cases/slot_cases.svh $(ECO2_UNREPAIRED)/tests/cases/
+	for patch in $(filter-out eco/eco2_repair_rtl.patch,$(ECO2_PATCHES)); do \
+	  patch -d $(ECO2_UNREPAIRED) -p1 --batch --forward < $$patch || exit 1; \
+	done
+	$(MAKE) --no-print-directory -C $(ECO2_UNREPAIRED) -f $(CURDIR)/tools/bench.mk bench-sim \
+	  BUILD=$(abspath $(ECO2_UNREPAIRED)) PROBE_BENCH_RUNS="$(ECO2_REPAIR_RUNS)" \
+	  PROBE_BENCH_FILE="$(ECO2_PROBE_DEFINE) tb/uci_demux_probe_tb.sv"
+
 # The runs of the open rows, each expected to fail in its case run
 eco2-open-runs: $(ECO2_DESIGN)
 	for run in $(patsubst +test=%,%,$(ECO2_OPEN_RUNS)); do \
@@ -114,8 +146,7 @@ eco2-open-runs: $(ECO2_DESIGN)
 	done
 	$(MAKE) --no-print-directory -C $(ECO2_SRC) -f $(CURDIR)/tools/bench.mk bench-sim-one BUILD=$(abspath $(ECO2_DIR)) \
 	  TEST=review_abort_order PROBE=1 PROBE_BENCH_FILE="$(ECO2_PROBE_DEFINE) tb/uci_demux_review_tb.sv" PROBE_BENCH_TOP=uci_demux_review_tb; \
-	$(MAKE) --no-print-directory -C $(ECO2_SRC) -f $(CURDIR)/tools/bench.mk bench-sim-one BUILD=$(abspath $(ECO2_DIR)) \
-	  TEST=workload BENCH_SEED=504697117; true
+	true
 
 # ============================================================================
 # Start check
@@ -153,7 +184,7 @@ ECO2_REPORTS := $(ECO2_DIR)/report
 
 # The synthesis reads only the patched RTL, so a change of the bench alone
 # leaves it and the layout as they are
-$(eval $(call stamp_rule,eco2_synth,$(RTL_FILES) eco/eco1_rtl.patch eco/eco2_rtl.patch design.json constraints/$(TOP).func.sdc tools/synth.tcl tools/tools.mk,$(PARAMETERS)))
+$(eval $(call stamp_rule,eco2_synth,$(RTL_FILES) eco/eco1_rtl.patch eco/eco2_rtl.patch eco/eco2_repair_rtl.patch design.json constraints/$(TOP).func.sdc tools/synth.tcl tools/tools.mk,$(PARAMETERS)))
 $(eval $(call stamp_rule,eco2_change,$(STAMPS)/eco2_synth.sha256 $(ECO1_NETLIST) $(ECO1_BASE).v scripts/eco2_patch.py scripts/eco2_pair.py tools/eco2.mk tools/eco2_check.sh tools/eco2_points.sh tools/equivalence_job.sh tools/equivalence_netlist.py))
 $(eval $(call stamp_rule,eco2,$(STAMPS)/eco2_change.sha256 $(COMMON_INPUTS) constraints/$(TOP).scan_shift.sdc flow/offsets.tcl flow/scan.tcl flow/eco2.tcl flow/eco2_change.tcl flow/eco2_touched.tcl flow/eco2_hold.tcl flow/eco2_keep.tcl))
 $(eval $(call stamp_rule,eco2_final,$(STAMPS)/eco2.sha256 scripts/merge_gds.py scripts/eco2_record.py))
