@@ -211,9 +211,12 @@ CSI payloads of 1 or 2 bits are outside the scope.
 2.6  Beats outside a legal slot
 ===============================
 
-The block takes every beat at full rate, including the beats it drops. A
-configuration beat 0 always begins a new slot. The rules below decide the
-remaining cases.
+The block drops beats at full rate, with one exception. A slot whose beat 0
+fails a check on that beat alone (PRBs outside 1 to 51, a DMRS mask that is
+empty or full, or C of 0) waits at its first LLR beats while its
+configuration is derived, like a slot with a 1 or 2-bit HARQ-ACK
+(section 6), and only then are its LLR beats dropped. A configuration beat 0
+always begins a new slot. The rules below decide the remaining cases.
 
 * A beat 0 followed by anything other than a beat 1 makes that slot illegal.
   The offending beat is dropped, unless it is itself a beat 0.
@@ -437,15 +440,17 @@ slot's start beat. Abort beats are sent only after a discard (section 7).
 ----------------------------------------------------------------------------
 
 In sustained operation ``dmp_ready`` stays high and the block takes one beat
-per ``clk_dmp`` cycle. ``dmp_ready`` falls in four cases. A third slot's
+per ``clk_dmp`` cycle. ``dmp_ready`` falls in five cases. A third slot's
 configuration waits until the oldest slot held has been read out of the banks,
 because the block holds two slots (one being read, one being written). The
 banks hold 4,096 rows, and the input stops while the next row is not yet free.
 The input FIFO fills while either east port is held back. A slot with a 1 or
-2-bit HARQ-ACK is written only once its whole configuration has been derived,
-so its first LLR beats can wait for up to about 48 ``clk_dmp`` cycles. Every
-other slot is written from its first LLR beat on, while its configuration is
-still being derived. No beat is lost or repeated in any of these cases.
+2-bit HARQ-ACK is written, and a slot that fails a check of beat 0 alone
+(section 2.6) is dropped, only once its whole configuration has been derived.
+In both cases the first LLR beats fill the input FIFO, and ``dmp_ready`` then
+stays low for about 46 to 50 ``clk_dmp`` cycles. Every other slot is written
+from its first LLR beat on, while its configuration is still being derived.
+No beat is lost or repeated in any of these cases.
 
 A slot is at most 3,672 LLR beats plus 2 configuration beats, which take
 4,133 CLK_CORE cycles at the full ``clk_dmp`` rate. The slot figure is the
