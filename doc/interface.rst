@@ -191,7 +191,8 @@ With O_ACK = 0 a G_ACK_rvd of 0 means that no REs are reserved.
 A slot is legal when every rule below holds. A data symbol is a symbol whose
 DMRS mask bit is clear.
 
-#. PRBs is 1 to 51 and C is 1 to 15.
+#. PRBs, C, O_ACK, O_CSI1 and O_CSI2 each have one of the legal values of
+   sections 2.3 and 2.4.
 #. The DMRS mask has at least one bit set, and at least one data symbol
    follows the first group of consecutive DMRS symbols.
 #. Data symbols x 12 x PRBs x Qm is at most 58,752.
@@ -228,6 +229,8 @@ always begins a new slot. The rules below decide the remaining cases.
 * A beat 0 that arrives before the current slot's last LLR beat cuts that
   slot. The cut slot is discarded as described in section 7, and the new slot
   starts.
+* A configuration beat of index 1, 2 or 3 that arrives after a slot's beat 1
+  and before its last LLR beat is dropped, and the slot goes on.
 * A slot can begin to be written before all of its checks have ended, and a
   check that fails late makes it illegal all the same. Its beats are taken at
   full rate, and nothing leaves for it on either east port.
