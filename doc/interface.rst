@@ -355,9 +355,11 @@ once.
 A beat is transferred on a rising ``clk_dec`` edge at which ``*_valid`` and
 ``*_ready`` are both high, as on the west port. The block holds a beat and its
 fields until the transfer. ``*_ready`` may change at any edge, and the decoder
-must not wait for ``*_valid`` before raising ``*_ready``. With ready held high,
-a port carries up to one beat per cycle. Every port of the block, west and
-east, follows this rule, and no port has a ready latency.
+must not wait for ``*_valid`` before raising ``*_ready``. A decoder may hold
+one port's ready until it has taken the other port's beats of the same slot
+(section 5). With ready held high, a port carries up to one beat per cycle.
+Every port of the block, west and east, follows this rule, and no port has a
+ready latency.
 
 While an east port is idle, with ``*_valid`` low and no beat waiting for it,
 and from every reset behind it until its first beat, its control fields read
@@ -428,6 +430,9 @@ On each east port the beats of one slot are never interleaved with those of
 another, and slots leave in the order in which they arrived. The first beat
 of a slot on a port has ``*_start`` set. The two ports are independent, so
 the LDPC port can carry slot N + 1 while the polar port still carries slot N.
+With one port held, the other still completes every slot up to the oldest one
+whose beats on the held port have not all been taken. How many slots it runs
+ahead beyond that is free, and the west port then stops (section 6).
 
 An abort beat has ``*_abort`` high and every other field 0. It cancels the
 slot most recently started on that port, and a decoder with no slot in
