@@ -500,8 +500,8 @@ never changes a port of another domain in mid-cycle. The control fields of
 the east ports are 0 after every reset behind them, until the first beat
 (section 4.1).
 
-7.2  Effect of each reset alone
-===============================
+7.2  Effect of each reset
+=========================
 
 The effect of each reset asserted alone, in any phase of a slot, is given
 below.
@@ -528,6 +528,10 @@ abort beat, whether or not a slot was in progress. After ``rst_dmp_n`` an
 abort beat goes on each east port on which a cut slot had sent its start beat,
 and on no other.
 
+Resets that overlap each have the effect given above. A port can then carry
+two abort beats in a row, for example when ``rst_dmp_n`` cuts a slot that
+``rst_dec_n`` discards, and the second cancels nothing.
+
 7.3  What a testbench can check
 ===============================
 
@@ -537,7 +541,7 @@ The rules above give the following checks, from the port signals alone.
   completes more than 3 edges of its clock after ``rst_core_n`` has fallen.
 * On each port, a slot appears either complete, or as a run of its first
   beats followed by an abort beat, or not at all. No slot loses beats in its
-  middle.
+  middle, and a cut slot sends no beat that needs an LLR that did not arrive.
 * After ``rst_dmp_n``, at most the last two slots whose beats were accepted
   at ``dmp_*`` can be cut. Every earlier slot is complete on both ports.
 * After ``rst_dec_n``, every slot of which a beat had left either east port
