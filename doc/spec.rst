@@ -623,8 +623,13 @@ synchronously from the synchronized reset, so it maps to a scan flop. Only the
 synchronizer flops use an asynchronous clear.
 
 Every domain also receives a copy of each other domain's reset that it needs.
-A copy asserts asynchronously from the other domain's pin and is released only
-after that domain's own synchronized release, so a copy never releases early.
+A copy is a two-flop synchronizer of the receiving domain, cleared only by
+that domain's own pin, which samples the other domain's held reset. The held
+reset is a synchronizer of the other domain, cleared by its pin and one flop
+longer than its own, to make even a pin pulse shorter than a cycle last two
+cycles of that domain, which the slower domains cannot miss. A copy therefore
+asserts within three edges of its own clock after the other pin falls, and it
+releases only after the other domain's own synchronized release.
 A port's valid or ready is forced low asynchronously by its own domain's pin.
 A reset of another domain closes that port through a synchronizer of the
 port's own domain, within three edges of its clock, so a live port never
