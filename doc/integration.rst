@@ -176,6 +176,11 @@ no synchronizer in front of it, and the path from each pin to its
 synchronizers is bounded to 900 ps. A domain releases two edges of its own
 clock after its pin rises.
 
+At power-up the three pins must be held low together, with the clocks
+running, for at least ten edges of each functional clock. The handshake
+state of each FIFO side has no reset of its own and takes a known value only
+after that time (Pipsissewa-UCIDM Specification, section 6.2).
+
 The port outputs close as listed below when a reset asserts.
 
 ====================  ====================  ======================================
