@@ -191,7 +191,8 @@ With O_ACK = 0 a G_ACK_rvd of 0 means that no REs are reserved.
 A slot is legal when every rule below holds. A data symbol is a symbol whose
 DMRS mask bit is clear.
 
-#. PRBs is 1 to 51 and C is 1 to 15.
+#. PRBs, C, O_ACK, O_CSI1 and O_CSI2 each have one of the legal values of
+   sections 2.3 and 2.4.
 #. The DMRS mask has at least one bit set, and at least one data symbol
    follows the first group of consecutive DMRS symbols.
 #. Data symbols x 12 x PRBs x Qm is at most 58,752.
@@ -211,9 +212,12 @@ CSI payloads of 1 or 2 bits are outside the scope.
 2.6  Beats outside a legal slot
 ===============================
 
-The block takes every beat at full rate, including the beats it drops. A
-configuration beat 0 always begins a new slot. The rules below decide the
-remaining cases.
+The block drops beats at full rate, with one exception. A slot whose beat 0
+fails a check on that beat alone (PRBs outside 1 to 51, a DMRS mask that is
+empty or full, or C of 0) waits at its first LLR beats while its
+configuration is derived, like a slot with a 1 or 2-bit HARQ-ACK
+(section 6), and only then are its LLR beats dropped. A configuration beat 0
+always begins a new slot. The rules below decide the remaining cases.
 
 * A beat 0 followed by anything other than a beat 1 makes that slot illegal.
   The offending beat is dropped, unless it is itself a beat 0.
@@ -225,6 +229,8 @@ remaining cases.
 * A beat 0 that arrives before the current slot's last LLR beat cuts that
   slot. The cut slot is discarded as described in section 7, and the new slot
   starts.
+* A configuration beat of index 1, 2 or 3 that arrives after a slot's beat 1
+  and before its last LLR beat is dropped, and the slot goes on.
 * A slot can begin to be written before all of its checks have ended, and a
   check that fails late makes it illegal all the same. Its beats are taken at
   full rate, and nothing leaves for it on either east port.
@@ -349,9 +355,11 @@ once.
 A beat is transferred on a rising ``clk_dec`` edge at which ``*_valid`` and
 ``*_ready`` are both high, as on the west port. The block holds a beat and its
 fields until the transfer. ``*_ready`` may change at any edge, and the decoder
-must not wait for ``*_valid`` before raising ``*_ready``. With ready held high,
-a port carries up to one beat per cycle. Every port of the block, west and
-east, follows this rule, and no port has a ready latency.
+must not wait for ``*_valid`` before raising ``*_ready``. A decoder may hold
+one port's ready until it has taken the other port's beats of the same slot
+(section 5). With ready held high, a port carries up to one beat per cycle.
+Every port of the block, west and east, follows this rule, and no port has a
+ready latency.
 
 While an east port is idle, with ``*_valid`` low and no beat waiting for it,
 and from every reset behind it until its first beat, its control fields read
@@ -422,6 +430,9 @@ On each east port the beats of one slot are never interleaved with those of
 another, and slots leave in the order in which they arrived. The first beat
 of a slot on a port has ``*_start`` set. The two ports are independent, so
 the LDPC port can carry slot N + 1 while the polar port still carries slot N.
+With one port held, the other still completes every slot up to the oldest one
+whose beats on the held port have not all been taken. How many slots it runs
+ahead beyond that is free, and the west port then stops (section 6).
 
 An abort beat has ``*_abort`` high and every other field 0. It cancels the
 slot most recently started on that port, and a decoder with no slot in
@@ -437,15 +448,17 @@ slot's start beat. Abort beats are sent only after a discard (section 7).
 ----------------------------------------------------------------------------
 
 In sustained operation ``dmp_ready`` stays high and the block takes one beat
-per ``clk_dmp`` cycle. ``dmp_ready`` falls in four cases. A third slot's
+per ``clk_dmp`` cycle. ``dmp_ready`` falls in five cases. A third slot's
 configuration waits until the oldest slot held has been read out of the banks,
 because the block holds two slots (one being read, one being written). The
 banks hold 4,096 rows, and the input stops while the next row is not yet free.
 The input FIFO fills while either east port is held back. A slot with a 1 or
-2-bit HARQ-ACK is written only once its whole configuration has been derived,
-so its first LLR beats can wait for up to about 48 ``clk_dmp`` cycles. Every
-other slot is written from its first LLR beat on, while its configuration is
-still being derived. No beat is lost or repeated in any of these cases.
+2-bit HARQ-ACK is written, and a slot that fails a check of beat 0 alone
+(section 2.6) is dropped, only once its whole configuration has been derived.
+In both cases the first LLR beats fill the input FIFO, and ``dmp_ready`` then
+stays low for about 46 to 50 ``clk_dmp`` cycles. Every other slot is written
+from its first LLR beat on, while its configuration is still being derived.
+No beat is lost or repeated in any of these cases.
 
 A slot is at most 3,672 LLR beats plus 2 configuration beats, which take
 4,133 CLK_CORE cycles at the full ``clk_dmp`` rate. The slot figure is the
@@ -487,8 +500,8 @@ never changes a port of another domain in mid-cycle. The control fields of
 the east ports are 0 after every reset behind them, until the first beat
 (section 4.1).
 
-7.2  Effect of each reset alone
-===============================
+7.2  Effect of each reset
+=========================
 
 The effect of each reset asserted alone, in any phase of a slot, is given
 below.
@@ -515,6 +528,10 @@ abort beat, whether or not a slot was in progress. After ``rst_dmp_n`` an
 abort beat goes on each east port on which a cut slot had sent its start beat,
 and on no other.
 
+Resets that overlap each have the effect given above. A port can then carry
+two abort beats in a row, for example when ``rst_dmp_n`` cuts a slot that
+``rst_dec_n`` discards, and the second cancels nothing.
+
 7.3  What a testbench can check
 ===============================
 
@@ -524,7 +541,7 @@ The rules above give the following checks, from the port signals alone.
   completes more than 3 edges of its clock after ``rst_core_n`` has fallen.
 * On each port, a slot appears either complete, or as a run of its first
   beats followed by an abort beat, or not at all. No slot loses beats in its
-  middle.
+  middle, and a cut slot sends no beat that needs an LLR that did not arrive.
 * After ``rst_dmp_n``, at most the last two slots whose beats were accepted
   at ``dmp_*`` can be cut. Every earlier slot is complete on both ports.
 * After ``rst_dec_n``, every slot of which a beat had left either east port
