@@ -361,14 +361,17 @@ one port's ready until it has taken the other port's beats of the same slot
 Every port of the block, west and east, follows this rule, and no port has a
 ready latency.
 
-While an east port is idle, with ``*_valid`` low and no beat waiting for it,
-and from every reset behind it until its first beat, its control fields read
-0. These are ``ldpc_block``,
-``ldpc_position``, ``ldpc_count``, ``ldpc_last``, ``ldpc_start`` and
-``ldpc_abort`` on the LDPC port, and ``polar_field``, ``polar_index``,
-``polar_last``, ``polar_start`` and ``polar_abort`` on the polar port. The
-data lanes (``ldpc_data``, ``polar_data``) are undefined while valid is low
-and may hold stale or unknown values.
+The control fields of an east port read 0 while its ``*_valid`` is low,
+except just after a reset. These are ``ldpc_block``, ``ldpc_position``,
+``ldpc_count``, ``ldpc_last``, ``ldpc_start`` and ``ldpc_abort`` on the LDPC
+port, and ``polar_field``, ``polar_index``, ``polar_last``, ``polar_start``
+and ``polar_abort`` on the polar port. A reset forces valid low at once
+(section 7.1), and the fields read 0 from the first ``clk_dec`` edge after
+``rst_dec_n`` falls, or from the second edge after ``rst_core_n`` falls.
+Until that edge they can hold the values of the beat that was offered or,
+with ``*_ready`` high, of the next beat, which is never offered. The data
+lanes (``ldpc_data``, ``polar_data``) are undefined while valid is low and
+may hold stale or unknown values.
 
 4.2  LDPC beats
 ===============
@@ -479,26 +482,29 @@ an LDPC beat takes 1.106 CLK_CORE cycles.
 
 Each of the three functional domains has its own reset pin. Clocks keep
 running during every reset. The pins are asserted asynchronously and each
-domain releases two edges of its own clock after its pin rises. The effect of
-a reset on each port is given below.
+domain releases two edges of its own clock after its pin rises. Every port
+has two resets behind it, its own domain's and ``rst_core_n``. The table
+below gives which resets close each port output, and at which edge of its
+clock after the last release of those resets it rises again.
 
-====================  ====================  ========================================
-Port output           Forced low at once    Forced low at an edge of its own clock,
-                      by                    within 3 edges of
-====================  ====================  ========================================
-``dmp_ready``         ``rst_dmp_n``         ``rst_core_n`` falling
-``ldpc_valid``,       ``rst_dec_n``         ``rst_core_n`` falling
-``polar_valid``
-====================  ====================  ========================================
+====================  ==============================  ==============================
+Port output           Forced low at once by           Rises again at
+====================  ==============================  ==============================
+``dmp_ready``         ``rst_dmp_n``, ``rst_core_n``   the 16th to 19th ``clk_dmp``
+                                                      edge
+``ldpc_valid``,       ``rst_dec_n``, ``rst_core_n``   the 17th to 21st ``clk_dec``
+``polar_valid``                                       edge, with the abort beat
+====================  ==============================  ==============================
 
-A port closed by a reset of another domain changes only at a clock edge of its
-own, so no transfer is half seen. Beats accepted on ``dmp_*`` before
-``rst_core_n`` has closed the port are dropped. A port output rises no
-earlier than the first edge of its clock after the last reset behind it has
-released, which is its own and ``rst_core_n``. A reset of one domain therefore
-never changes a port of another domain in mid-cycle. The control fields of
-the east ports are 0 after every reset behind them, until the first beat
-(section 4.1).
+A port output falls as soon as either reset behind it asserts, in mid-cycle
+if need be, so no port takes a transfer while the logic behind it is in
+reset. A transfer at an edge that coincides with the fall counts as made
+before the reset, and its beat is lost with its slot (section 7.2). The port
+then stays low, however short the pulse, until the FIFO behind it has
+cleared its pointers and reopened. The edges above hold for every order and
+phase of the releases at the clock frequencies of section 1.2, and section
+6.2 of the Pipsissewa-UCIDM Specification derives them. The control fields of
+the east ports after a reset are given in section 4.1.
 
 7.2  Effect of each reset
 =========================
@@ -537,8 +543,10 @@ two abort beats in a row, for example when ``rst_dmp_n`` cuts a slot that
 
 The rules above give the following checks, from the port signals alone.
 
-* No transfer completes on a port while its own reset is asserted, and none
-  completes more than 3 edges of its clock after ``rst_core_n`` has fallen.
+* No transfer completes on a port at an edge at which a reset behind it is
+  asserted, and no port output is high while one is.
+* After the last release of the resets behind a port, its output rises at an
+  edge in the range of section 7.1.
 * On each port, a slot appears either complete, or as a run of its first
   beats followed by an abort beat, or not at all. No slot loses beats in its
   middle, and a cut slot sends no beat that needs an LLR that did not arrive.
@@ -555,7 +563,8 @@ The rules above give the following checks, from the port signals alone.
 * A decoder that raises ready in the first cycle after any release receives
   the abort beat first, where one is due.
 * No control field of an east port is unknown once the resets behind it have
-  released.
+  released, and each reads 0 while valid is low, from the edges of
+  section 4.1.
 
 ----------------------------------------------------------------------------
 8  Shared resources and ordering
