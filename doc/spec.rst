@@ -623,25 +623,33 @@ synchronously from the synchronized reset, so it maps to a scan flop. Only the
 synchronizer flops use an asynchronous clear.
 
 Every domain also receives a copy of each other domain's reset that it needs.
-A copy is a two-flop synchronizer of the receiving domain, cleared only by
-that domain's own pin, which samples the other domain's held reset. The held
-reset is a synchronizer of the other domain, cleared by its pin and one flop
-longer than its own, to make even a pin pulse shorter than a cycle last two
-cycles of that domain, which the slower domains cannot miss. A copy therefore
-asserts within three edges of its own clock after the other pin falls, and it
-releases only after the other domain's own synchronized release.
-A port's valid or ready is forced low asynchronously by its own domain's pin.
-A reset of another domain closes that port through a synchronizer of the
-port's own domain, within three edges of its clock, so a live port never
-changes in mid-cycle.
+A copy is a two-flop synchronizer of the receiving domain that samples the
+other domain's held reset. The held reset is a synchronizer of the other
+domain, cleared by its pin and one flop longer than its own, to make even a
+pin pulse shorter than a cycle last two cycles of that domain, which the
+slower domains cannot miss. A copy releases only after the other domain's own
+synchronized release. The copies held in the core domain are cleared by
+``rst_core_n`` alone and assert within three CLK_CORE edges after the other
+pin falls. The copies of the core reset in the CLK_DMP and CLK_DEC domains
+are cleared by the AND of ``rst_core_n`` and their own domain's pin, so they
+assert at once with either pin. When ``rst_core_n`` ends that clear, both
+flops already sample a low held reset, so the release cannot upset them.
+
+A port's ready or valid is gated by its domain's synchronized reset and by
+that domain's copy of the core reset, so both pins behind a port force it low
+asynchronously. The FIFO's handshake registers its close request before its
+state bits see either reset. The FIFO's ready and valid registers are cleared
+at every edge at which either reset is seen low, so a pulse of any length
+keeps the port closed until the handshake reopens it.
 
 A FIFO clears its pointers by handshake. A side that sees its own reset or the
 other side's closes, showing empty on the read side and full on the write
 side, and clears its pointer only after it has seen the other side closed too.
 A synchronizer therefore never samples a pointer that changes by more than one
 Gray bit, and no stale entry can be replayed. Both sides reopen once every
-reset involved has released, at most about 18 cycles after the last release.
-The effect of each reset alone at the ports is given in section 7 of the
+reset involved has released and twelve edges of quiet time have passed after
+the close request ends, and the handshake itself ends within that time. The
+effect of each reset alone at the ports is given in section 7 of the
 Pipsissewa-UCIDM Port Interface.
 
 Each side of the handshake has the four states below, coded so that each
@@ -665,6 +673,36 @@ this side is closing, cleared or opening towards a cleared peer, so the load
 is a single step of the code, which a timed model of the handshake proves.
 The load gives the state a known value after power-up, which the four-state
 reset check needs.
+
+The edge at which each port output rises again after a release is given
+below, with t_core, t_dmp and t_dec the releases of ``rst_core_n``,
+``rst_dmp_n`` and ``rst_dec_n``.
+
+=======================  ===================================================================
+Port output              Rises at
+=======================  ===================================================================
+``dmp_ready``            the 16th CLK_DMP edge after the later of t_dmp and the third
+                         CLK_CORE edge after t_core
+``ldpc_valid``,          the later of two edges. One is the third CLK_DEC edge after the
+``polar_valid``          abort beat is written, at the 17th CLK_CORE edge after the later
+                         of t_core and the third CLK_DEC edge after t_dec. The other is
+                         the 16th CLK_DEC edge after the later of t_dec and the third
+                         CLK_CORE edge after t_core.
+=======================  ===================================================================
+
+The 16 edges of a side are two for the synchronizer or copy of the reset, one
+for the close request, twelve of quiet time and one for the ready or valid
+register, and the three edges of the other domain are its held reset. The
+abort beat adds one CLK_CORE edge for its write, two CLK_DEC edges for the
+pointer synchronizer and one for the output register. With the periods of
+section 6.1, ``dmp_ready`` rises by the 19th CLK_DMP edge after the last
+release, because 3 x 904.2 + 16 x 1,017.3 ps is 18.99 ns when ``rst_core_n``
+is released last. The abort beat is offered by the 21st CLK_DEC edge, when
+``rst_dec_n`` is released last. Its write then follows the third CLK_DEC edge
+by at most 17 x 904.2 ps (15.37 ns), that is before the 16th CLK_DEC edge
+after it, and valid rises two edges later. The earliest edges are the 16th
+and the 17th, which gives the ranges of section 7.1 of the Pipsissewa-UCIDM
+Port Interface.
 
 The control fields of the east output registers (the upper 28 bits of the LDPC
 FIFO word and the upper 12 of the polar FIFO word) reset with the port's own
