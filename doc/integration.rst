@@ -181,19 +181,10 @@ running, for at least ten edges of each functional clock. The handshake
 state of each FIFO side has no reset of its own and takes a known value only
 after that time (Pipsissewa-UCIDM Specification, section 6.2).
 
-The port outputs close as listed below when a reset asserts.
-
-====================  ====================  ======================================
-Port output           Forced low at once    Forced low at an edge of its own
-                      by                    clock, within 3 edges of
-====================  ====================  ======================================
-``dmp_ready``         ``rst_dmp_n``         ``rst_core_n`` falling
-``ldpc_valid``,       ``rst_dec_n``         ``rst_core_n`` falling
-``polar_valid``
-====================  ====================  ======================================
-
-The effect of each reset asserted alone, in any phase of a slot, is given
-below.
+A port output is forced low at once by each reset behind the port, however
+short the pulse, so no port takes a transfer while the logic behind it is in
+reset. The effect of each reset asserted alone, in any phase of a slot, is
+given below.
 
 ==============  ==============================  ==============================  ==============================
 Reset           ``dmp_*``                       ``ldpc_*`` and ``polar_*``      Slots
@@ -206,23 +197,20 @@ Reset           ``dmp_*``                       ``ldpc_*`` and ``polar_*``      
                                                 FIFOs are emptied. The first    either east port is discarded
                                                 beat after release is one       and its banks are freed. Slots
                                                 abort beat on each port.        not yet started go on.
-``rst_core_n``  Closed within 3 edges. Beats    Closed within 3 edges. The      The core and all three FIFOs
-                accepted before the port        first beat after release is     are emptied, and every slot
-                closes are dropped, and so are  one abort beat on each port.    held is lost.
-                beats up to the next beat 0.
+``rst_core_n``  Closed at once. Beats are       Closed at once. The first beat  The core and all three FIFOs
+                dropped up to the next          after release is one abort      are emptied, and every slot
+                configuration beat 0.           beat on each port.              held is lost.
 ==============  ==============================  ==============================  ==============================
 
-A port output rises no earlier than the first edge of its own clock after the
-last reset behind it has released. The resets behind ``dmp_ready`` are
-``rst_dmp_n`` and ``rst_core_n``, and those behind the east ports are
-``rst_dec_n`` and ``rst_core_n``. A FIFO reopens once both of its sides have
-cleared their pointers, at most about 18 cycles after the last reset release
-(Pipsissewa-UCIDM Specification, section 6.2). A configuration beat 0
-offered in the first cycle in which ``dmp_ready`` is high again is taken. A
-decoder that raises ready in the first cycle after a release receives the
-abort beat first, where one is due. The control fields of both east ports read 0 after
-each reset behind them, until the first beat, and the data lanes may be
-unknown while valid is low.
+A port stays closed until the FIFO behind it has cleared its pointers and
+reopened. Section 7.1 of the Pipsissewa-UCIDM Port Interface gives the edges
+at which it rises again after the last release of the resets behind it. A
+configuration beat 0 offered in the first cycle in which ``dmp_ready`` is
+high again is taken. A decoder that raises ready in the first cycle after a
+release receives the abort beat first, where one is due. The control fields
+of the east ports read 0 while valid is low, except in the first cycles
+after a reset that section 4.1 of the Port Interface gives, and the data
+lanes may be unknown while valid is low.
 
 ----------------------------------------------------------------------------
 4  Port timing
