@@ -433,13 +433,17 @@ for line in open(points_path):
         continue
     name, kind = point.rsplit(":", 1) if ":" in point else (point, "")
     if kind == "data":
-        key = ("pin", register_key(name), "D")
+        keys = [("pin", register_key(name), "D")]
+    elif kind == "clear or preset":
+        # the checker names both asynchronous pins of a register as one point
+        keys = [("pin", register_key(name), pin) for pin in ("RESETN", "SETN")]
     elif not kind and point in patched.outputs:
-        key = ("port", point)
+        keys = [("port", point)]
     else:
         fail(f"the point {point} names no register input or output port")
-    if key in released_ends and key in patched_ends:
-        listed.add(key)
+    for key in keys:
+        if key in released_ends and key in patched_ends:
+            listed.add(key)
 unlisted = sorted(set(simulated) - listed)
 for key in unlisted[:20]:
     print(f"  changed in random runs, not listed: {':'.join(key[1:])}")
