@@ -17,7 +17,9 @@ that the ECO fixes. The others come from a review of the corrected discard
 rule, which worked concrete cases through it with no part in the change, and
 from the runs written for the ECO. ECO 2 on release 1.1 wrote a run for each
 of DR-23 to DR-26 and fixed all four. Rows DR-27 to DR-32 come from its runs
-and from reviews of the corrected rules.
+and from reviews of the corrected rules. Rows DR-33 to DR-40 are faults of
+the release-1.2 RTL shown at the ports, which its repair fixes before the
+release.
 Every finding below held for the plan, and the specification and the
 Pipsissewa-UCIDM Port Interface have been corrected for each. A row stays open
 until the test or run named in it exists and passes.
@@ -177,15 +179,17 @@ and status.
        Likewise ``rst_core_n`` drops ``dmp_ready`` in mid-cycle while the
        demapper samples it.
      - high
-     - A port is forced low asynchronously only by its own domain's reset.
-       Other resets close it through its own synchronizer within three edges.
-       FIFO pointers clear only after both sides have closed.
+     - A port is forced low asynchronously by every reset behind it, since
+       no port may take a transfer while the logic behind it is in reset.
+       The port-side copy of the core reset is cleared by the two reset pins
+       through one gate and released through the port's own synchronizer.
+       FIFO pointers clear only after both sides have closed (DR-39).
      - Each reset alone just before an edge of every other clock, with a
-       bench check that live ports change only at their own edges. Sign-off
-       crossing check of the reset paths.
-     - Passes in the FIFO and reset unit benches, in runs reset_dmp, reset_dec
-       and reset_core, and in the crossing check of the last full sign-off
-       run.
+       bench check that no port completes a transfer at an edge while a reset
+       behind it is low. Sign-off crossing check of the reset paths.
+     - Passes in the FIFO and reset unit benches, in runs reset_dmp, reset_dec,
+       reset_core and core_reset_closes_ports, and in the crossing check of the
+       last full sign-off run.
    * - DR-13
      - A segment of 8,192 LLRs (T = 128) walked by 16 x 16 tiles. The first
        tile hits mother rows 0, 8, 15, 23, 31 and on, and eight of fifteen
@@ -221,8 +225,10 @@ and status.
        Stray beat 1 and beats with index 2 or 3.
      - Passes in run illegal. From release 1.2, run config_index sends beats
        with index 2 and 3 at the full demapper rate, while a slot waits for
-       beat 0 and in place of beat 1, and passes. No case sends one after
-       beat 1, for which the Port Interface gives no outcome.
+       beat 0 and in place of beat 1, and run config_index_between_beats sends
+       one between beat 0 and beat 1 (DR-38). Both pass. A beat of index 1 to
+       3 among a slot's LLR beats, which the Port Interface now drops, is sent
+       by no run.
    * - DR-16
      - Slot N still on the polar port while slot N + 1 is on the LDPC port.
        ``rst_dec_n`` then empties both FIFOs with N + 1's start beat, and the
@@ -415,10 +421,14 @@ and status.
        ``+seed=504697117``) stalls the input for one CLK_DMP cycle, with a
        slot figure of 4,483.
      - low
-     - None in this release. The slot figure stays within 4,600, and the
-       cause is not yet known.
-     - The sustained run at that seed.
-     - Open. Fails with 1 error on releases 1.1 and 1.2.
+     - After any reset slot_config waited in DROP for a beat 0 and held it
+       a cycle, and the descrambler's two start cycles then brought the input
+       FIFO to its limit at the tenth LLR beat. slot_config now leaves DROP as
+       soon as the receive abort ends, so a beat 0 is taken at once.
+     - Run release_phase_stall (every reset released at 72 phases, no stall
+       in the first full-rate slot) and the sustained run at that seed.
+     - Passes from the repair of release 1.2. Both runs fail on release 1.2
+       before it (9 of 72 phases, and 1 error).
    * - DR-31
      - A slot started early whose last data beat is taken in the cycle in
        which its derivation ends (CHECK), after gaps in its input. The slot
@@ -443,6 +453,96 @@ and status.
      - Run early_stray and its control (``make eco2-open-runs``).
      - Open. early_stray fails with 5 errors on the state in the wrapper
        and passes at the ports on release 1.2, and passes on release 1.1.
+   * - DR-33
+     - A slot with CSI part 2 in a symbol that also holds the HARQ-ACK region
+       and CSI part 1 (256QAM, 51 PRBs, DMRS on symbols 0 and 11, C 6, each
+       field 1,024 LLRs, all in symbol 1). The slow mapping restarted its
+       scan from the first subcarrier whenever the rank sought lay behind the
+       scanner, which the triangle walk does at nearly every column: CSI part
+       2 took about 5,030 cycles and the slot about 5,900.
+     - high
+     - The last find is kept and answered again, and the scanner moves on to
+       the next RE of the field between seeks. A symbol with the slow mapping
+       is still passed once per band of 16 triangle rows (Specification
+       section 4.2).
+     - Run shared_symbol_cycles: four such slots back to back, each within
+       4,600 cycles, each segment within its bound, no input stall.
+     - Passes from the repair of release 1.2 (4,216 cycles). Fails before it
+       with 9 errors (5,912 to 7,426 cycles).
+   * - DR-34
+     - A slot cut by a beat 0 after its data walk had left the entry (QPSK,
+       1 PRB, every data RE in symbol 3), or after its last LDPC beat had
+       left, and a polar cut landing on the edge on which the walker passed
+       from PICK to FINISH. The part that had left got no abort beat.
+     - high
+     - The data walker keeps the entry until the slot's input has ended, the
+       corner turn marks an entry whose slot has ended until it is
+       released, and the UCI walker keeps a slot marked unless its abort was
+       already raised.
+     - Runs cut_whole_ldpc_abort (cuts after 4 to 25 of 26 beats, pauses up
+       to 300 cycles) and cut_whole_polar_abort (480 cuts).
+     - Passes from the repair of release 1.2. Fails before it with 60 and 3
+       errors.
+   * - DR-35
+     - ``rst_dmp_n`` while slot_config walks a slot's allocation, then a
+       slot with UCI. The walk's later stages kept the abandoned slot's
+       symbols and their counts went into the next slot's.
+     - high
+     - The later stages of the walk are cleared when a derivation starts.
+     - Run dmp_reset_during_derivation (the reset at 1 to 64 cycles after
+       beat 0, two kinds of next slot).
+     - Passes from the repair of release 1.2. Fails before it in 55 of 128
+       passes.
+   * - DR-36
+     - A slot started early that fails a late check, then a slot with a 1 or
+       2-bit HARQ-ACK. The stale base row of the failed slot's entry was used
+       for one cycle, and the next slot was read from its rows.
+     - high
+     - Each slot begin clears the base row flag of every entry that is not
+       valid.
+     - Run late_check_next_small_ack.
+     - Passes from the repair of release 1.2. Fails before it in 18 of 18
+       passes.
+   * - DR-37
+     - LDPC decoder ready one cycle in three to six. A slot cut while its
+       first tile waited, closed, behind the tiles of the slot ahead. The
+       tile left later with no abort beat.
+     - high
+     - The cut counts as begun when a tile of the cut slot waits, when the
+       slot has ended, or when it has started and no older tile of its entry
+       waits. The last case also keeps an abort from following another
+       entry's intact slot.
+     - Run cut_waiting_tile_abort.
+     - Passes from the repair of release 1.2. Fails before it in 6 of 48
+       passes.
+   * - DR-38
+     - A configuration beat of index 2 or 3 between beat 0 and beat 1. The
+       slot was taken and delivered whole.
+     - medium
+     - Any beat after beat 0 other than beat 1 makes the slot illegal.
+     - Run config_index_between_beats.
+     - Passes from the repair of release 1.2. Fails before it in 12 of 12
+       passes.
+   * - DR-39
+     - ``rst_core_n`` falling 300 ps after a CLK_DMP edge with every port
+       moving. Beats were taken at the next two edges of each port's clock
+       with the core in reset, and then dropped.
+     - high
+     - As DR-12: the port-side copies of the core reset are cleared by
+       ``rst_core_n`` at once.
+     - Run core_reset_closes_ports, and the bench's reset check in every run.
+     - Passes from the repair of release 1.2. Fails before it with 20 errors,
+       and run reset_core with 12.
+   * - DR-40
+     - A ``rst_core_n`` pulse of 25 ps, 147 ps before a CLK_CORE edge. The
+       port-side copies were low for one cycle and rose before the clear
+       handshake had closed the ports, which reopened for a cycle.
+     - high
+     - The ready and valid registers of each FIFO are cleared at every edge
+       at which a reset is seen, and stay low until the handshake reopens
+       the port.
+     - Run core_reset_short_pulse (12 offsets, 9 clock phases).
+     - Passes from the repair of release 1.2. Fails before it with 9 errors.
 
 ----------------------------------------------------------------------------
 2  Open points and notes

@@ -694,44 +694,54 @@ it counts on the +5.9 ps.
 12  Changes in release 1.2
 ----------------------------------------------------------------------------
 
-Release 1.2 changes the function of the block at a decoder-side reset and at
+Release 1.2 changes the function of the block at resets, at cuts and at
 the end of a slot that starts early. A slot that had not started on either
-east port when ``rst_dec_n`` was asserted now always comes out whole on
-both ports, also when it waits behind a started slot's tiles or a started
-slot follows it on the other port. Such a slot can now follow the abort beat
-although a discarded slot that started only on the polar port is younger
-(section 5 of the Pipsissewa-UCIDM Port Interface). A slot started early
-after a slot of two data beats, or whose last data beat arrives late, no
-longer loses beats or hangs the block. Decoders need no change.
+east port when ``rst_dec_n`` was asserted always comes out whole on both
+ports, also when it waits behind a started slot's tiles or a started slot
+follows it on the other port. Such a slot can follow the abort beat although
+a discarded slot that started only on the polar port is younger (section 5
+of the Pipsissewa-UCIDM Port Interface). A slot started early after a slot
+of two data beats, or whose last data beat arrives late, no longer loses
+beats or hangs the block. A slot cut by a beat 0 gets an abort beat on
+every port on which its start beat went out, also when its part there had
+already left whole. A beat of index 2 or 3 after beat 0 makes the slot
+illegal. Every port closes in the cycle in which a reset behind it asserts,
+``rst_core_n`` included (section 3), and reopens as section 7.1 of the Port
+Interface gives. A CSI part 2 segment that shares its symbol with the
+HARQ-ACK region and CSI part 1 is served in hundreds of cycles rather than
+thousands. Decoders need no change.
 
 The ports, pins, pin order, outline, power grid and the reserved M7 tracks
 are those of release 1.1, as the sign-off command's frozen check confirms.
-The ECO added 3,456 cells and removed 2,897 released cells (run
-``eco2_l3``), moved and resized none, and 26 registers were added to
+The ECO added 5,257 cells and removed 3,924 released cells (run
+``eco2_l5``), moved and resized none, and 43 registers were added to
 CLK_CORE and stitched into its scan chains, while 15 were dropped. The 32
-chains hold 25,977 scan flops, and the longest holds 850.
+chains hold 25,994 scan flops, and the longest holds 850.
 
 The hand-off views must be taken again from the release-1.2 database
-(``make eco2-views``). Against release 1.1 the abstract has 8,560 M7
-obstructions instead of 7,489, the timing models differ by fractions of a
-ps on the port arcs, and the CLK_DMP reference pin of the stand-alone
-constraints moved with a mean arrival 1.9 ps later at SS. ``make
-eco2-views-check`` passes on them: 1,992 arcs per corner, worst difference
-0.7 ps.
+(``make eco2-views``). Against release 1.1 the abstract has 9,304 M7
+obstructions instead of 7,489, and the timing models differ by fractions of
+a ps on the port arcs. ``make eco2-views-check`` passes on them: 1,992 arcs
+per corner, worst difference 0.8 ps. The path from ``rst_core_n`` through
+the asynchronous clear of a port-side copy to the port's ready or valid is
+not in the timing models, because the timer propagates no clear-to-output
+arc. The same holds for the paths of each port's own reset in every
+release.
 
 The figures below are the flow's extraction of the release-1.1 and
 release-1.2 layouts (``make eco2-report-base`` and ``make eco2-report``,
-run ``eco2_l3``). Release 1.2 has not yet been through the sign-off runs
+run ``eco2_l5``). Release 1.2 has not yet been through the sign-off runs
 that give the integrator's figures.
 
 ===================================  ==================  ==================
 Figure                               Release 1.1         Release 1.2
 ===================================  ==================  ==================
-Setup slack, func, SS, CLK_CORE      +23.6 ps            +17.3 ps
-Hold slack, func, FF                 +5.9 ps             +10.1 ps
-Hold slack, scan_shift, FF           +5.9 ps             +9.7 ps
-Reset to valid, bounded, SS          +41.50 ps           +41.50 ps
-``rst_dec_n`` to ldpc_valid, SS      +48.46 ps           +48.45 ps
-``rst_dmp_n`` to dmp_ready, SS       +140.82 ps          +140.78 ps
-Cells added by the ECO               193                 3,456
+Setup slack, func, SS, CLK_CORE      +23.6 ps            +0.2 ps
+Hold slack, func, FF                 +5.9 ps             +9.0 ps
+Hold slack, scan_shift, FF           +5.9 ps             +8.2 ps
+Reset to valid, bounded, SS          +41.50 ps           +41.49 ps
+``rst_dec_n`` to ldpc_valid, SS      +48.46 ps           +48.30 ps
+``rst_core_n`` to polar_valid, SS    +64.35 ps           +62.73 ps
+``rst_dmp_n`` to dmp_ready, SS       +140.82 ps          +144.41 ps
+Cells added by the ECO               193                 5,257
 ===================================  ==================  ==================

@@ -469,8 +469,9 @@ number of CLK_CORE cycles from a slot's first configuration beat at
 ``dmp_*`` to its last beat on ``ldpc_*`` or ``polar_*``. With both decoders
 always ready and the demapper offering a beat every cycle, it is at most
 4,600 for the workload kinds of section 5 of the Pipsissewa-UCIDM
-Specification. A slot with a larger UCI load leaves later (section 5.2 of that
-document). The east ports carry up to one beat per ``clk_dec`` cycle each, so
+Specification and for the slots that section 5.2 of that document lists from
+their configuration. Other legal slots leave later, up to 13,488 cycles
+measured, and slots of that kind sent back to back hold the input back. The east ports carry up to one beat per ``clk_dec`` cycle each, so
 an LDPC beat takes 1.106 CLK_CORE cycles.
 
 ----------------------------------------------------------------------------

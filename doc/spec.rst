@@ -377,7 +377,9 @@ CLK_CORE cycles from the slot's first configuration beat accepted at
 ``dmp_*`` to its last beat on ``ldpc_*`` or ``polar_*``, with back-to-back
 maximum slots, a beat offered every CLK_DMP cycle and both decoders always
 ready. The specification's limit is 4,600. The testbench measures it in its
-sustained run and prints ``FIGURE slot_cycles N``.
+sustained run and prints ``FIGURE slot_cycles N``. The limit is met by the
+workload kinds and by the slots of section 5.2, and missed by other legal
+slots, which leave later (up to 13,488 cycles measured).
 
 4.2  Derived sizes and margins
 ==============================
@@ -405,12 +407,53 @@ Accumulation loop slack                  904.2 - 27 - 218 - 50 - 5 % derate     
 
 The LDPC port is only 1.7 % faster than the input, so LDPC beats must be full
 except at code block ends, and the data walker must keep the corner turn fed
-at one tile per Qm beats. The polar path takes at least 576 requests and 512
-steps for a segment of 8,192 LLRs, plus a drain of 64 cycles, so about 640
-cycles. A segment whose last LLR arrives later than about 4,600 - 640 - 100
-cycles into the slot therefore cannot meet the figure, whatever the fetch
-width. The slack of the accumulation loop rests on the macro's typical
-Liberty (section 3.1) and is an estimate.
+at one tile per Qm beats. The data walker reads two REs a cycle, which keeps
+that pace at 256QAM only (section 5.2). The polar path takes at least 576
+requests and 512 steps for a segment of 8,192 LLRs, plus a drain of 64
+cycles, so about 640 cycles, and 700 to 770 in the RTL at 256QAM. The slack
+of the accumulation loop rests on the macro's typical Liberty (section 3.1)
+and is an estimate.
+
+With the polar decoder ready and the input at the full rate, the last beat of
+a segment leaves within the bound below, counted in CLK_CORE cycles from the
+later of two events: the write of the last beat of the symbol that holds the
+segment's last LLR, and the last beat of the segment before it. The walker
+waits for that whole symbol, so from the segment's last LLR the bound grows by
+1.125 cycles for each beat left in its symbol.
+
+::
+
+   (g + 1) x R + ceil((g x L_spread + (s - g) x L_one) / 16)
+     + 5 x ceil(T / 16) x S + 5 x N / 16 + 150 + P
+
+The terms are given in the table below.
+
+==============  ==============================================================
+Term            Meaning
+==============  ==============================================================
+R               Column segments requested, the sum over triangle columns of
+                ceil(height / 16), about E / 16 + T / 2 (Reed-Muller fields:
+                ceil(E / 16))
+g               RE groups per request: 1 at 256QAM, 2 at 64QAM and 16QAM, 3
+                at QPSK; the extra 1 is the accumulation step of a request
+L_spread        LLRs of the segment in symbols where its RE step is above 1
+L_one, s        LLRs in symbols where it is mapped around a spread HARQ-ACK
+                region or CSI part 1, one RE a cycle, with s = ceil(16 / Qm)
+                + 1 groups per request
+S               Symbols that hold the segment; each band of 16 triangle rows
+                looks up each symbol once
+N               Mother code length; its drain rows give way to the next
+                segment's steps
+150             Field pick and rank table, row settle, polar start, walker
+                latency, step tail and output crossing
+P               Slow mapping: ceil(T / 16) x 6 x PRBs for each symbol in which
+                the segment is found by scanning (section 5.2)
+==============  ==============================================================
+
+For E = 8,192, N = 1,024 and T = 128 at 256QAM in two symbols the bound is
+1,702 cycles. The measured times stay within 0.71 of the bound (run
+``slot_figure``, section 5.2). A segment whose last LLR arrives late in the
+slot therefore cannot meet the slot figure, whatever the fetch width.
 
 4.3  Fetch width
 ================
@@ -511,27 +554,86 @@ The polar path takes 1.32 to 1.49 cycles per accumulation step on segments of
 and the rest from steps that wait for the buffer to alternate and from the
 hand-over between the two tile buffers.
 
-5.2  Largest UCI load
-=====================
+5.2  Slots beyond the workload kinds
+====================================
 
-The heaviest workload kind meets the figure. A larger UCI load is legal,
-because every field may have two segments of 8,192 LLRs, which gives 49,152
-UCI LLRs. The model places such a slot (HARQ-ACK, CSI part 1 and CSI part 2
-each 400 bits on 16,384, C = 2) and reduces every coded length in proportion
-until the figure is met.
+The slot figure of 4,600 cycles is met by the workload kinds (section 5.4)
+and by the slots described in this section, and missed by other legal slots.
+Two paths set it. The polar path takes one segment at a time within the bound
+of section 4.2, so a slot misses when its segments take longer than its input
+or when its last segment ends in a late symbol. The data walker reads two REs
+a cycle, so at 64QAM, 16QAM and QPSK a slot of data sent at the full input
+rate takes longer to walk than to enter. Slots that miss are delivered whole.
+Sent back to back, each starts later than the one before until the banks
+stop the input, and the figure settles at two to three times the slower
+path's time.
 
-=======  ==========================  =============================================
-Fetch    49,152 UCI LLRs             Largest load meeting 4,600
-=======  ==========================  =============================================
-3        5,183                       43,200 UCI LLRs, figure 4,598
-4 to 6   5,166                       43,200 UCI LLRs, figure 4,596
-=======  ==========================  =============================================
+A maximum slot (256QAM, 51 PRBs, two DMRS symbols) meets 4,600 back to back
+when its UCI LLRs (G_ACK + G_CSI1 + G_CSI2) stay within the limit below for
+the symbol that holds its last UCI LLR.
 
-The slot figure is therefore met for UCI loads up to 43,200 LLRs in this
-arrangement, whose last segment completes in symbol 10 at about cycle 3,040.
-At 49,152 LLRs the last segment completes in symbol 12 at about cycle 3,770,
-too late for the 640 cycles that it needs. A slot with more UCI is processed
-correctly and leaves later, by up to 583 cycles.
+====================  ========================  ==============================
+Last UCI symbol       UCI LLRs that meet 4,600  Smallest miss measured
+====================  ========================  ==============================
+0 to 8                every load measured,      none
+                      up to 32,744
+9 or 10               37,664                    39,504 LLRs, 4,855 cycles
+11                    18,744                    18,792 LLRs, 4,642 cycles
+12                    8,288                     8,352 LLRs, 4,800 cycles
+13                    4,832                     4,896 LLRs, 4,916 cycles
+====================  ========================  ==============================
+
+Any other slot meets 4,600 back to back when the estimate below admits it.
+All times are CLK_CORE cycles.
+
+==============  ==============================================================
+Quantity        Estimate
+==============  ==============================================================
+B               ceil(12 x PRBs x Qm / 16), beats per data symbol
+S               1.125 x (2 + data symbols x B), input time
+D               9 x the sum over code blocks of ceil(E / (16 x Qm)) at QPSK,
+                16QAM and 64QAM, data walker time; 0 at 256QAM
+c               k x R + 40 for each polar or Reed-Muller segment, with R as
+                in section 4.2 and k = 1.3, 2.3, 2.2 and 3.3 at 256QAM,
+                64QAM, 16QAM and QPSK
+r               1.125 x (2 + (n + 1) x B) for each segment, where n data
+                symbols come before the one holding its last LLR
+W               sum of c over the segments
+tail            the segments taken in order of r, t = max(t, r) + c for each,
+                then 50 + N / 16 of the last
+==============  ==============================================================
+
+The slot meets 4,600 if D and W are at most S and the tail is at most 4,500,
+or if 3.2 x max(D, W) is at most 4,600. The estimate is fitted to the
+measured slots and is sufficient, not exact: of 987 configurations measured,
+665 met 4,600, the estimate admits 542, and none that it admits missed. It
+does not cover slots with a 1 or 2-bit HARQ-ACK, or slots with CSI part 2 in
+a symbol that also holds the HARQ-ACK region and CSI part 1. There the UCI
+walker finds each RE by scanning the symbol once per band of 16 triangle
+rows (term P of section 4.2).
+
+The worst figures measured back to back are given below.
+
+============================================  ========  ========================
+Slot                                          Figure    Slower path
+============================================  ========  ========================
+64QAM, 51 PRBs, DMRS on symbol 2, C 1, each   13,488    polar, 6 segments
+field 400 bits on 15,900
+16QAM, 51 PRBs, DMRS on symbol 2, C 1, each   12,460    polar, 6 segments
+field 400 bits on 10,600
+QPSK, 51 PRBs, DMRS on 2 and 11, C 2, data    10,258    data walker
+only
+Maximum slot, DMRS on 6 and 12, C 2, each     6,687     polar, last segment in
+field 400 bits on 16,384                                symbol 13
+============================================  ========  ========================
+
+The cycle model of this section gives 5,166 cycles for a maximum slot with
+each field 400 bits on 16,384, C 2 and DMRS on symbols 2 and 11, because it
+answers every request in one cycle and does not wait for the whole symbol.
+The testbench gives 5,107 to 5,168 for one such slot between typical slots,
+and 5,277 to 5,950 for such slots back to back. The figures of this section
+come from run ``slot_figure`` on the RTL of release 1.2 (``make
+eco2-slot-figure``).
 
 5.3  What the model leaves out
 ==============================
