@@ -55,7 +55,7 @@ ECO2_STALL_SEED := 504697117
 # the targets above (make eco2-open-runs)
 ECO2_OPEN_RUNS := +test=early_stray +test=early_stray_control
 
-.PHONY: eco2-sources eco2-bench-sim eco2-bench-released eco2-bench-unrepaired eco2-open-runs
+.PHONY: eco2-sources eco2-bench-sim eco2-bench-released eco2-bench-unrepaired eco2-open-runs eco2-slot-figure
 
 # ============================================================================
 # Twice-patched copy
@@ -137,6 +137,21 @@ eco2-bench-unrepaired:
 	$(MAKE) --no-print-directory -C $(ECO2_UNREPAIRED) -f $(CURDIR)/tools/bench.mk bench-sim \
 	  BUILD=$(abspath $(ECO2_UNREPAIRED)) PROBE_BENCH_RUNS="$(ECO2_REPAIR_RUNS)" \
 	  PROBE_BENCH_FILE="$(ECO2_PROBE_DEFINE) tb/uci_demux_probe_tb.sv"
+
+# Slot figures beyond the workload kinds (Specification section 5.2): each
+# case back to back at the full rate with both decoders ready, as case:slots.
+# Every beat is still compared with the model; the figures are printed.
+ECO2_FIGURE_CASES := typical:6 heaviest:6 three_400:16 three_400_late:16 six_segments:6 \
+                     ack_last_symbol:6 qm6_most_uci:16 qm2_data:10
+
+eco2-slot-figure: $(ECO2_DESIGN)
+	for entry in $(ECO2_FIGURE_CASES); do \
+	  figure_case=$${entry%%:*}; slots=$${entry##*:}; \
+	  $(MAKE) --no-print-directory -C $(ECO2_SRC) -f $(CURDIR)/tools/bench.mk bench-sim-one BUILD=$(abspath $(ECO2_DIR)) \
+	    TEST="slot_figure +figure_case=$$figure_case +slots=$$slots +timeout_us=1500" PROBE=1 \
+	    PROBE_BENCH_FILE="$(ECO2_PROBE_DEFINE) tb/uci_demux_probe_tb.sv" || exit 1; \
+	  grep -h "FIGURE" "$(ECO2_DIR)/bench_sim/test=slot_figure,figure_case=$$figure_case,slots=$$slots,timeout_us=1500.log"; \
+	done
 
 # The runs of the open rows, each expected to fail in its case run
 eco2-open-runs: $(ECO2_DESIGN)

@@ -136,6 +136,29 @@ function automatic slot_cfg_t data_tail(bit [30:0] c_init);
 endfunction
 
 // ============================================================================
+// Slot figure beyond the workload kinds
+// ============================================================================
+
+// Back-to-back slots beyond the workload kinds
+function automatic void figure_cases(ref slot_case_t list[$]);
+  list.push_back(slot_case("typical",          workload_typical(31'h0)));
+  list.push_back(slot_case("late_ack",         workload_late_ack(31'h0)));
+  list.push_back(slot_case("heaviest",         workload_heaviest(31'h0)));
+  // six segments of 6,460 to 6,800 LLRs, 39,504 UCI LLRs
+  list.push_back(slot_case("six_segments",     make_cfg(8, 51, 14'h000c, 31'h0, 3,  697, 12920, 0,  764, 12984, 389, 13600)));
+  // every field in two segments of 8,192, 49,152 UCI LLRs
+  list.push_back(slot_case("three_400",        make_cfg(8, 51, 14'h0804, 31'h0, 2,  400, 16384, 0,  400, 16384, 400, 16384)));
+  // the same behind DMRS on symbols 6 and 12, last segment in symbol 13
+  list.push_back(slot_case("three_400_late",   make_cfg(8, 51, 14'h1040, 31'h0, 2,  400, 16384, 0,  400, 16384, 400, 16384)));
+  // HARQ-ACK alone in symbol 13, behind DMRS on symbols 11 and 12
+  list.push_back(slot_case("ack_last_symbol",  make_cfg(8, 51, 14'h1800, 31'h0, 1,   20,  4896, 0,    0,     0,   0,     0)));
+  // 64QAM, one DMRS symbol, six segments of 7,950 LLRs
+  list.push_back(slot_case("qm6_most_uci",     make_cfg(6, 51, 14'h0004, 31'h0, 1,  400, 15900, 0,  400, 15900, 400, 15900)));
+  // QPSK data alone, two walker REs a cycle against 16 LLRs a beat
+  list.push_back(slot_case("qm2_data",         make_cfg(2, 51, 14'h0804, 31'h0, 2,    0,     0, 0,    0,     0,   0,     0)));
+endfunction
+
+// ============================================================================
 // Illegal configurations
 // ============================================================================
 
