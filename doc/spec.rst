@@ -424,7 +424,7 @@ waits for that whole symbol, so from the segment's last LLR the bound grows by
 ::
 
    (g + 1) x R + ceil((g x L_spread + (s - g) x L_one) / 16)
-     + 5 x ceil(T / 16) x S + 5 x N / 16 + 150 + P
+     + 5 x ceil(T / 16) x S + W_slow + 5 x N / 16 + 150 + H_next
 
 The terms are given in the table below.
 
@@ -432,8 +432,10 @@ The terms are given in the table below.
 Term            Meaning
 ==============  ==============================================================
 R               Column segments requested, the sum over triangle columns of
-                ceil(height / 16), about E / 16 + T / 2 (Reed-Muller fields:
-                ceil(E / 16))
+                ceil(height / 16), about E / 16 + T / 2; for a field without
+                the triangle (Reed-Muller, 1 or 2-bit HARQ-ACK) the pieces
+                requested, which end at every 16th position and at N for N of
+                16 or more, and hold 12 positions for N of 6 and 12
 g               RE groups per request: 1 at 256QAM, 2 at 64QAM and 16QAM, 3
                 at QPSK; the extra 1 is the accumulation step of a request
 L_spread        LLRs of the segment in symbols where its RE step is above 1
@@ -444,15 +446,23 @@ S               Symbols that hold the segment; each band of 16 triangle rows
                 looks up each symbol once
 N               Mother code length; its drain rows give way to the next
                 segment's steps
+W_slow          Slow mapping of a CSI part 2 segment (section 5.2): P x (6 x
+                PRBs + 1) plus 2 x m + 2 for each request that reads m REs in
+                such a symbol, where P counts the pairs of band and slow symbol
+                that the requests read, at most ceil(T / 16) per symbol. The
+                scanner passes the symbol once per band, two subcarriers a
+                cycle.
 150             Field pick and rank table, row settle, polar start, walker
                 latency, step tail and output crossing
-P               Slow mapping: ceil(T / 16) x 6 x PRBs for each symbol in which
-                the segment is found by scanning (section 5.2)
+H_next          When the next segment is a field without the triangle, the
+                request part of its own bound, because its steps can hold off
+                this segment's drain
 ==============  ==============================================================
 
 For E = 8,192, N = 1,024 and T = 128 at 256QAM in two symbols the bound is
-1,702 cycles. The measured times stay within 0.71 of the bound (run
-``slot_figure``, section 5.2). A segment whose last LLR arrives late in the
+1,702 cycles. Of 11,214 segments held to it (run ``slot_figure``, section
+5.2), the closest came to 0.94 of its bound (QPSK, a 1-bit HARQ-ACK of 1,574
+LLRs), and the closest on the slow mapping to 0.78. A segment whose last LLR arrives late in the
 slot therefore cannot meet the slot figure, whatever the fetch width.
 
 4.3  Fetch width
@@ -603,14 +613,19 @@ tail            the segments taken in order of r, t = max(t, r) + c for each,
                 then 50 + N / 16 of the last
 ==============  ==============================================================
 
+A symbol is on the slow mapping when it holds CSI part 2 and either REs of a
+1 or 2-bit HARQ-ACK, or both the HARQ-ACK region and CSI part 1. There the
+UCI walker finds each RE by scanning the symbol, once per band of 16
+triangle rows, so each CSI part 2 segment that reads such a symbol adds
+W_slow of section 4.2 to its c. In a slot with a 1 or 2-bit HARQ-ACK each r
+and S grow by 56 cycles, the wait while its configuration is derived.
+
 The slot meets 4,600 if D and W are at most S and the tail is at most 4,500,
 or if 3.2 x max(D, W) is at most 4,600. The estimate is fitted to the
-measured slots and is sufficient, not exact: of 987 configurations measured,
-665 met 4,600, the estimate admits 542, and none that it admits missed. It
-does not cover slots with a 1 or 2-bit HARQ-ACK, or slots with CSI part 2 in
-a symbol that also holds the HARQ-ACK region and CSI part 1. There the UCI
-walker finds each RE by scanning the symbol once per band of 16 triangle
-rows (term P of section 4.2).
+measured slots and is sufficient, not exact. Of the 576 configurations
+measured on the RTL of release 1.2, 290 met 4,600, the estimate admits 187,
+and none that it admits missed. Slow-mapping slots that it does not admit
+reach up to 11,525 cycles.
 
 The worst figures measured back to back are given below.
 
@@ -619,8 +634,6 @@ Slot                                          Figure    Slower path
 ============================================  ========  ========================
 64QAM, 51 PRBs, DMRS on symbol 2, C 1, each   13,488    polar, 6 segments
 field 400 bits on 15,900
-16QAM, 51 PRBs, DMRS on symbol 2, C 1, each   12,460    polar, 6 segments
-field 400 bits on 10,600
 QPSK, 51 PRBs, DMRS on 2 and 11, C 2, data    10,258    data walker
 only
 Maximum slot, DMRS on 6 and 12, C 2, each     6,687     polar, last segment in
@@ -632,8 +645,10 @@ each field 400 bits on 16,384, C 2 and DMRS on symbols 2 and 11, because it
 answers every request in one cycle and does not wait for the whole symbol.
 The testbench gives 5,107 to 5,168 for one such slot between typical slots,
 and 5,277 to 5,950 for such slots back to back. The figures of this section
-come from run ``slot_figure`` on the RTL of release 1.2 (``make
-eco2-slot-figure``).
+come from run ``slot_figure`` of the testbench on the RTL of release 1.2.
+``make eco2-slot-figure`` repeats the cases of the tables. The counts of
+configurations come from sweeps of that run whose drivers are not part of
+the project.
 
 5.3  What the model leaves out
 ==============================

@@ -39,3 +39,5 @@ eco2_d1,eco2.rst,signoff,,,,,,,whole sign-off of uci_demux_eco2 without --record
 eco2_l3,eco2.rst,eco,17.3,,9.7,,0,,make eco2 on commit 7c49b66 with the release-1.1 database of eco1_r5: ECO DEF 557e8625 (a repeat gave the same); 3456 cells added 2897 removed; make eco2-report (flow extraction) and eco2-views and eco2-views-check pass; frozen check passes (10224 nets rerouted)
 eco2_c1,eco2.rst,ci,,,,,,,make ci from a clean clone of commit 17c955b with an empty HOME: passed in 1506 s; release 1.2 function checks: coverage 98.9% and 97.5%; mutants 93.3% and 95.0%
 eco2_s4,eco2.rst,signoff,28.4,,8.9,,0,,signoff --only frozen (and goals) / equiv / lvs / slack / routing drc on the eco2_l3 layout (ECO DEF 557e8625) with the configuration of commit 17c955b: frozen equiv lvs routing slack pass (setup +28.4 ps; hold +8.9 ps at FF); drc not reported when recorded
+eco2_u7,eco2.rst,bench,,,,,,,make eco2-bench-unrepaired with the final repair patches (the bench patch of the commit that adds the slot_figure run): the ten repair runs fail (9 60 3 12517 3456 6 3426 435 9 20 errors) and reset_core fails with 12 on the tightened core reset check; the other eleven bench runs pass
+eco2_l5,eco2.rst,eco,0.2,,8.2,,0,,make eco2 with the repair patches of commit e6e2f4e and the change script of commit after it (release-1.1 database rebuilt and checked by its DEF hash): ECO DEF b8a29042; 883 endpoints changed 43 registers added 15 dropped; 5257 cells added 3924 removed none moved or resized; make eco2-report (flow extraction) worst setup SS +0.2 ps and hold FF +8.2 ps (scan_shift); eco2-own-checks eco2-views and eco2-views-check pass
