@@ -98,21 +98,26 @@ eco2-bench-sim: $(ECO2_DESIGN)
 	$(MAKE) --no-print-directory -C $(ECO2_SRC) -f $(CURDIR)/tools/bench.mk bench-sim-one BUILD=$(abspath $(ECO2_DIR)) \
 	  TEST=workload BENCH_SEED=$(ECO2_STALL_SEED)
 
+# A copy of the locked RTL and bench in $(1) with the patches $(2) applied
+define eco2_patched_copy
+	rm -rf $(1)
+	mkdir -p $(1)/tests/cases
+	cp -r rtl tb design.json $(1)/
+	cp tests/cases/slot_cases.svh $(1)/tests/cases/
+	for patch in $(2); do \
+	  patch -d $(1) -p1 --batch --forward < $$patch || exit 1; \
+	done
+endef
+
 # The same runs on the release-1.1 RTL (release 1.0 with ECO 1's patches and
 # ECO 2's bench patch), with a probe wrapper of its own since the release's
 # slot state has other names: the failing runs of the ECO's record
 ECO2_RELEASED := $(ECO2_DIR)/released
 
 eco2-bench-released:
-	rm -rf $(ECO2_RELEASED)
-	mkdir -p $(ECO2_RELEASED)/tests/cases
-	cp -r rtl tb design.json $(ECO2_RELEASED)/
-	cp tests/cases/slot_cases.svh $(ECO2_RELEASED)/tests/cases/
-	for patch in eco/eco1_rtl.patch eco/eco1_bench.patch eco/eco2_bench.patch; do \
-	  patch -d $(ECO2_RELEASED) -p1 --batch --forward < $$patch || exit 1; \
-	done
+	$(call eco2_patched_copy,$(ECO2_RELEASED),eco/eco1_rtl.patch eco/eco1_bench.patch eco/eco2_bench.patch)
 	$(MAKE) --no-print-directory -C $(ECO2_RELEASED) -f $(CURDIR)/tools/bench.mk bench-sim \
-	  BUILD=$(abspath $(ECO2_RELEASED)) PROBE_BENCH_RUNS="$(ECO2_RUNS)" \
+	  BUILD=$(abspath $(ECO2_RELEASED)) PROBE_BENCH_RUNS="$(filter-out $(ECO2_REPAIR_RUNS),$(ECO2_RUNS))" \
 	  PROBE_BENCH_FILE="$(ECO2_PROBE_DEFINE) tb/uci_demux_probe_released_tb.sv"; \
 	status=$$?; \
 	for run in $(patsubst +test=%,%,$(ECO2_INPUT_RUNS)); do \
@@ -127,13 +132,7 @@ eco2-bench-released:
 ECO2_UNREPAIRED := $(ECO2_DIR)/unrepaired
 
 eco2-bench-unrepaired:
-	rm -rf $(ECO2_UNREPAIRED)
-	mkdir -p $(ECO2_UNREPAIRED)/tests/cases
-	cp -r rtl tb design.json $(ECO2_UNREPAIRED)/
-	cp tests/cases/slot_cases.svh $(ECO2_UNREPAIRED)/tests/cases/
-	for patch in $(filter-out eco/eco2_repair_rtl.patch,$(ECO2_PATCHES)); do \
-	  patch -d $(ECO2_UNREPAIRED) -p1 --batch --forward < $$patch || exit 1; \
-	done
+	$(call eco2_patched_copy,$(ECO2_UNREPAIRED),$(filter-out eco/eco2_repair_rtl.patch,$(ECO2_PATCHES)))
 	$(MAKE) --no-print-directory -C $(ECO2_UNREPAIRED) -f $(CURDIR)/tools/bench.mk bench-sim \
 	  BUILD=$(abspath $(ECO2_UNREPAIRED)) PROBE_BENCH_RUNS="$(ECO2_REPAIR_RUNS)" \
 	  PROBE_BENCH_FILE="$(ECO2_PROBE_DEFINE) tb/uci_demux_probe_tb.sv"
