@@ -617,3 +617,46 @@ stage pads none of them.
 - ECO 2's change, record and proof scripts began as copies of ECO 1's and
   still share much of their text. ECO 1's are left as they were, so that
   ``make eco1`` keeps building the release-1.1 layout.
+
+13. Whole sign-off run on the repaired layout
+=============================================
+
+Run ``eco2_w6`` ran the whole sign-off of ``signoff/uci_demux_eco2.toml``
+without ``--record``, four jobs, on the layout of run ``eco2_l5`` (16:21 to
+past 19:55 on 2026-12-22). It was stopped, to land the work, while its last
+checks ran. The lines it printed are given below.
+
+.. code-block:: text
+
+   FAIL  crossings    8 of 9 items passed, 721 s
+           fail unlisted/func: 10 crossings with no [[crossing]] entry: rst_core_n
+           (asynchronous) to u_reset.u_dec_core_sync.stage[1] (CLK_DEC), ...
+   PASS  frozen       6 of 6 items passed, 905 s
+   PASS  equiv        6 of 6 items passed, 2014 s
+   PASS  lvs          7 of 7 items passed, 3661 s
+   PASS  bench        18 of 18 items passed, 3783 s
+   PASS  coverage     3 of 3 items passed, 3911 s
+   PASS  rtl          7 of 7 items passed, 6591 s
+   PASS  gatesim      24 of 24 items passed, 6979 s
+   PASS  drc          3 of 3 items passed, 9588 s
+   PASS  mutants      2 of 2 items passed, 9694 s
+   PASS  ir           2 of 2 items passed, 10733 s
+   PASS  electrical   13 of 13 items passed, 11286 s
+   PASS  slack        39 of 39 items passed, 11304 s
+   PASS  corners      11 of 11 items passed, 11305 s
+
+Lock, size, design, structure, placement, grid, power and macros passed as
+well. The worst setup slack is +13.9 ps at SS (``u_field_addr_gen.u_uci``,
+into ``cur_left`` and ``cur_lane``), and the worst hold slack +8.8 ps at FF
+in both modes. Coverage is 98.9% of lines and 97.5% of branches, and the
+mutant check catches 93.3% of all mutants and 95.0% of the control ones,
+with the same three survivors as before the repair (section 6). Static IR
+drop is 2.28% on VDD and 2.12% on VSS.
+
+The crossings are those that the repair adds on purpose: ``rst_core_n`` now
+clears the port-side copies of the core reset, and the FIFO ready and valid
+registers take the reset copies at their inputs. The configuration lists
+them with the existing reset entries and their reasons (commit 0d6691f).
+Routing, clocks, the constraint checks, goals and faults had not reported
+when the run was stopped, and the crossing check has not been run again on
+the corrected configuration.
