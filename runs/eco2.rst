@@ -658,5 +658,11 @@ clears the port-side copies of the core reset, and the FIFO ready and valid
 registers take the reset copies at their inputs. The configuration lists
 them with the existing reset entries and their reasons (commit 0d6691f).
 Routing, clocks, the constraint checks, goals and faults had not reported
-when the run was stopped, and the crossing check has not been run again on
-the corrected configuration.
+when the run was stopped. Run ``eco2_x8`` ran the crossing check again with
+``--only`` on the corrected configuration and the same layout.
+
+.. code-block:: text
+
+   PASS  crossings    9 of 9 items passed, 365 s
+           note: listed with a reason, and not verified: other/rst_core_n
+

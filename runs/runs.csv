@@ -42,3 +42,5 @@ eco2_s4,eco2.rst,signoff,28.4,,8.9,,0,,signoff --only frozen (and goals) / equiv
 eco2_u7,eco2.rst,bench,,,,,,,make eco2-bench-unrepaired with the final repair patches (the bench patch of the commit that adds the slot_figure run): the ten repair runs fail (9 60 3 12517 3456 6 3426 435 9 20 errors) and reset_core fails with 12 on the tightened core reset check; the other eleven bench runs pass
 eco2_l5,eco2.rst,eco,0.2,,8.2,,0,,make eco2 with the repair patches of commit e6e2f4e and the change script of commit after it (release-1.1 database rebuilt and checked by its DEF hash): ECO DEF b8a29042; 883 endpoints changed 43 registers added 15 dropped; 5257 cells added 3924 removed none moved or resized; make eco2-report (flow extraction) worst setup SS +0.2 ps and hold FF +8.2 ps (scan_shift); eco2-own-checks eco2-views and eco2-views-check pass
 eco2_w6,eco2.rst,signoff,13.9,,8.8,,0,,whole sign-off of uci_demux_eco2 without --record on the eco2_l5 layout; stopped at 19:55 with crossings failed (10 unlisted reset crossings of the repair; listed in commit 0d6691f) and lock size design structure placement frozen equiv lvs bench coverage grid rtl gatesim drc mutants power ir macros electrical parasitics slack corners passed; routing clocks sdc constrained exceptions goals faults not reported
+eco2_x8,eco2.rst,signoff,,,,,,,signoff --only crossings on the eco2_l5 layout with the crossings listed in commit 0d6691f: pass (9 of 9)
+eco2_c9,eco2.rst,ci,,,,,,,make ci (.ci/run) from a clean clone of commit 72c9b68 with an empty HOME: passed in 1619 s
