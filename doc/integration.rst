@@ -730,10 +730,11 @@ release.
 
 The figures below are the flow's extraction of the release-1.1 and
 release-1.2 layouts (``make eco2-report-base`` and ``make eco2-report``,
-run ``eco2_l5``). The sign-off run with ``--record`` on the same layout
-(run ``eco2_e10``) gives setup +13.9 ps at SS and hold +8.84 ps at FF in
-both modes, static IR drop 2.28% on VDD and 2.12% on VSS and 184.8 mW;
-release 1.2's release run has not been made.
+run ``eco2_l5``). Release 1.2's release run on the same layout (run
+``eco2_r15``, SIGNOFF PASS with ``--release``) gives setup +13.9 ps at SS
+and hold +8.84 ps at FF in both modes, static IR drop 2.28% on VDD and
+2.12% on VSS and 184.8 mW, as the sign-off run with ``--record`` before it
+(run ``eco2_e10``) did.
 
 ===================================  ==================  ==================
 Figure                               Release 1.1         Release 1.2

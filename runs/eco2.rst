@@ -581,11 +581,14 @@ stage pads none of them.
 12. What failed or went unchecked
 =================================
 
-- Release 1.2 is not signed off. ``make eco2-signoff`` from a clean clone
-  with ``--record`` (run ``eco2_e10``, section 14) failed one item, the goal
-  on rerouted nets, whose bound had been estimated too low, and the lock
-  check did not apply where the clone stood. ``make eco2-release`` on the
-  commit that holds its record has not been made.
+- ``make eco2-signoff`` from a clean clone with ``--record`` (run
+  ``eco2_e10``, section 14) failed one item, the goal on rerouted nets,
+  whose bound had been estimated too low, and its lock check did not apply
+  where the clone stood. The bound was raised after that run, on the same
+  layout; the release run ``eco2_r15`` (section 15) passes both items.
+- The slot-figure row of ``signoff/pending`` is the project's own: the
+  sign-off command prints it but does not judge it, so ``--release`` passes
+  while that requirement is missed for some legal slots (next item).
 - The slot figure of 4,600 cycles is met by the workload kinds and the slots
   of section 5.2 of the Specification only, and other legal slots leave
   later (up to 13,488 cycles measured). It stands in ``signoff/pending``.
@@ -731,11 +734,65 @@ lock check alone on a clone of the same commit where it finds them, passes
 The five ECO goals pass there (cells added 5,257 of at most 5,600, removed
 3,924 of 4,000, resized 0, moved 0, nets rerouted 13,916 of 15,000). The two
 locked goals, the slot figure and the die area, have no figure in a run of
-two checks, so the goals check still errs; run ``eco2_e10`` passed both. A
-whole run with the corrected bound is the release run, which has not been
-made.
+two checks, so the goals check still errs; run ``eco2_e10`` passed both.
+The release run of section 15 is the whole run with the corrected bound.
 
 ``make eco2-own-checks`` ran on the same build after the sign-off command
 had stopped (the make target stops at a failed sign-off): the clock check,
 cell check, scan shift through 32 chains and the four-state reset check on
 RTL and netlist pass, with the figures of section 11.
+
+
+15. Release run
+===============
+
+Run ``eco2_r15`` is ``make eco2-release SIGNOFF_JOBS=4`` on a clean clone
+of commit 74fb63e, which holds the record of run ``eco2_e10`` and the
+corrected bound, with an empty build folder and the clone placed where the
+sign-off command finds the locked limits (02:53 to 05:00 on 2026-12-23). It
+rebuilt release 1.0 and checked its DEF hash, applied ECO 1 and checked the
+release-1.1 DEF, and applied ECO 2: the ECO DEF has the SHA-256
+b8a29042..., that of runs ``eco2_l5`` and ``eco2_e10``. The sign-off
+command then ran every check with ``--release``, 6,245 s at four jobs:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       6 of 6 items passed, 374 s
+   PASS  equiv        6 of 6 items passed, 791 s
+   PASS  bench        18 of 18 items passed, 895 s
+   PASS  coverage     3 of 3 items passed, 1000 s
+   PASS  crossings    9 of 9 items passed, 2051 s
+   PASS  gatesim      24 of 24 items passed, 2059 s
+   PASS  rtl          7 of 7 items passed, 2235 s
+   PASS  mutants      2 of 2 items passed, 2617 s
+   PASS  lvs          7 of 7 items passed, 2958 s
+   PASS  slack        39 of 39 items passed, 3524 s
+   PASS  drc          3 of 3 items passed, 4958 s
+   PASS  clocks       13 of 13 items passed, 5520 s
+   PASS  ir           2 of 2 items passed, 6014 s
+   PASS  routing      6 of 6 items passed, 6245 s
+   PASS  goals        8 of 8 items passed, 0 s
+           nets_rerouted: 13916 (at most 15000)
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS uci_demux_eco2: 30 passed; not applicable: antenna, rebuilt,
+   levels, faults
+
+The other passes are size, design, structure, placement, grid, electrical,
+parasitics, corners, power, macros, exceptions, constrained and sdc. The
+record check found every one of the 15 figures equal to the record of run
+``eco2_e10``: setup +13.9 ps at SS (``u_field_addr_gen.u_uci.cache_end[0]``
+to ``cur_left[4]``), hold +8.84 ps at FF in both modes (the scan link from
+``u_polar.u_plain.request_position[1]`` to
+``u_field_addr_gen.u_data.available_base[1]``), 184.82 mW, cell area
+18,429 um2, 95,118 synthesized cells, slot figure 4,451 cycles with no
+stall. Static IR drop is 2.28% on VDD and 2.12% on VSS, coverage 98.88% of
+lines and 97.46% of branches, mutants 93.3% and 95.0% caught, by the
+design's own bench alone as a release counts them.
+
+``make eco2-own-checks`` then ran on the same build (05:00 to 05:04) and
+passed: clock check (CLK_CORE insertion 309.9 ps at SS and 212.7 ps at FF,
+skew 24.8 and 23.4 ps), cell check, scan shift through 32 chains and the
+four-state reset check on the twice-patched RTL and its netlist, with the
+figures of section 11.
+
