@@ -49,3 +49,4 @@ eco2_k11,eco2.rst,signoff,,,,,,,signoff --only lock on a clone of commit 6c19905
 eco2_g13,eco2.rst,signoff,,,,,,,signoff --only frozen goals on the eco2_e10 build with the nets_rerouted bound of commit 47569f6 (15000): frozen passes; the five ECO goals pass (13916 nets rerouted); the locked goals err for want of their figures in a two-check run
 eco2_c14,eco2.rst,ci,,,,,,,make ci (.ci/run) from a clean clone of commit 74fb63e with an empty HOME: passed in 816 s
 eco2_r15,eco2.rst,signoff,13.9,,8.8,,0,18428.7,make eco2-release from a clean clone of commit 74fb63e (record of eco2_e10 and nets_rerouted bound 15000 committed) where the locked limits are found: release 1.0 and 1.1 rebuilt and checked by DEF hash; ECO DEF b8a29042 as eco2_l5; SIGNOFF PASS uci_demux_eco2 30 checks with --release (lock and record included); eco2-own-checks pass on the same build
+eco2_c16,eco2.rst,ci,,,,,,,make ci (.ci/run) from a clean clone of commit 513d66e with an empty HOME: passed in 831 s
