@@ -156,6 +156,20 @@ function automatic void figure_cases(ref slot_case_t list[$]);
   list.push_back(slot_case("qm6_most_uci",     make_cfg(6, 51, 14'h0004, 31'h0, 1,  400, 15900, 0,  400, 15900, 400, 15900)));
   // QPSK data alone, two walker REs a cycle against 16 LLRs a beat
   list.push_back(slot_case("qm2_data",         make_cfg(2, 51, 14'h0804, 31'h0, 2,    0,     0, 0,    0,     0,   0,     0)));
+  // CSI part 2 in two segments, sharing symbol 1 with HARQ-ACK and CSI part 1
+  list.push_back(slot_case("slow_shared",        make_cfg(8, 51, 14'h0801, 31'h0,  6,   20,  1024,     0,   60,  1024, 400, 16384)));
+  // eleven code blocks, sent ahead of slow_pair_second
+  list.push_back(slot_case("slow_pair_first",    make_cfg(8, 51, 14'h000c, 31'h0, 11,   10,  6840,     0,  321,  6248,   9,  2144)));
+  // HARQ-ACK and CSI part 1 in two segments, CSI part 2 beside both
+  list.push_back(slot_case("slow_pair_second",   make_cfg(8, 51, 14'h0804, 31'h0, 13,  811,  9824,     0,  672, 11200,  83,  7776)));
+  // CSI part 2 on symbols reserved whole for a 2-bit HARQ-ACK
+  list.push_back(slot_case("reserved_wide",      make_cfg(8, 40, 14'h2004, 31'h0,  1,    2, 19504, 19504,    8, 18144,  43,  8192)));
+  // 16QAM behind seven DMRS symbols, CSI part 2 among reserved REs
+  list.push_back(slot_case("reserved_qm4",       make_cfg(4, 44, 14'h054f, 31'h0,  8,    2,  2948,  6260,  805,  3076, 196,  4856)));
+  // six segments of 5,880 to 6,492 LLRs, 37,664 UCI LLRs
+  list.push_back(slot_case("six_segments_limit", make_cfg(8, 51, 14'h000c, 31'h0,  3,  697, 12920,     0,  764, 12984, 389, 11760)));
+  // a 1-bit HARQ-ACK at QPSK on 4,940 reserved LLRs, above its segment bound
+  list.push_back(slot_case("reserved_qpsk_ack",  make_cfg(2, 50, 14'h1208, 31'h0,  1,    1,   400,  4940,    3,   730,   0,     0)));
 endfunction
 
 // ============================================================================
