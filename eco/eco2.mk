@@ -61,8 +61,8 @@ ECO2_STALL_SEED := 504697117
 # the targets above (make eco2-open-runs)
 ECO2_OPEN_RUNS := +test=early_stray +test=early_stray_control
 
-# Slot figure runs that miss 4,600 or a segment bound on every release
-# (make eco2-open-runs)
+# Slot figure runs that miss 4,600 or a segment bound, with the mapping patch
+# and without it (make eco2-open-runs)
 ECO2_OPEN_CASES := reserved_wide:3 reserved_qm4:3 six_segments_limit:4 reserved_qpsk_ack:4
 
 # Slot figure runs of $(2) in the copy under $(1), each held to 4,600

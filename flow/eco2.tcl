@@ -63,6 +63,21 @@ global_route -start_incremental
 if {[info exists ::env(FLOW_CHANGE)]} {
     source flow/eco2_change.tcl
 }
+
+# New cells start at the mean of the cells they join, which piles a large
+# change into the free sites beside its cones until the router finds more
+# nets than tracks there. Global placement spreads them around the locked
+# released cells, with the reset taps held beside their drivers.
+set eco_density 0.6
+if {[llength $added_cells]} {
+    set taps {}
+    foreach inst $added_cells {
+        if {[string match eco2_reset_buffer_* [$inst getName]]} { lappend taps $inst }
+    }
+    foreach inst $taps { $inst setPlacementStatus LOCKED }
+    global_placement -skip_initial_place -density $eco_density -pad_left 1 -pad_right 1
+    foreach inst $taps { $inst setPlacementStatus PLACED }
+}
 detailed_placement
 global_route -end_incremental
 write_db $stage_dir/edited.odb
@@ -81,10 +96,11 @@ foreach inst $standing {
     }
 }
 
-# Reset taps keep their buffer and size, since setup repair would otherwise
-# take a tap buffer out and hang its loads on the released reset net
+# Reset taps and the clock buffer copies keep their buffer and size, since
+# setup repair would otherwise take a tap buffer out and hang its loads on
+# the released reset net
 foreach inst $added_cells {
-    if {[string match eco2_reset_buffer_* [$inst getName]]} {
+    if {[string match eco2_reset_buffer_* [$inst getName]] || [string match eco2_clock_buffer_* [$inst getName]]} {
         $inst setDoNotTouch 1
         lappend untouchable $inst
     }
@@ -104,6 +120,11 @@ if {[llength $added_cells] || [llength $removed_cells]} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $setup_margin
+    # The first pass stops early where new cones start far short of the
+    # period, so a second one goes on from its result
+    if {[sta::worst_slack -max] < 0} {
+        repair_timing -setup -setup_margin $setup_margin
+    }
     # Negative hold on the new paths only; the pads below bring every
     # touched end to the margin
     if {[sta::worst_slack -min] < 0} {

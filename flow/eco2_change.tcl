@@ -387,6 +387,8 @@ proc eco2_balanced_leaf {net} {
 }
 
 set scan_enable [port_net scan_en]
+set home_leaf {}
+set leaf_joins {}
 foreach entry $registers {
     lassign $entry inst peers
     set best ""
@@ -401,11 +403,100 @@ foreach entry $registers {
     }
     if {$best eq ""} { utl::error FLOW 76 "no balanced CLK_CORE leaf among the peers of [$inst getName]" }
     lassign $best distance peer clock
-    eco2_connect $inst CLK $clock
+    dict set home_leaf $inst $clock
+    dict lappend leaf_joins [$clock getName] $inst
     set enable [[$peer findITerm SE] getNet]
     if {$enable eq "NULL"} { set enable $scan_enable }
     eco2_connect $inst SE $enable
-    puts "eco2: [$inst getName] clocked from [$clock getName] beside [$peer getName]"
+}
+
+set eco_leaf_loads 24
+
+# A leaf takes new registers up to eco_leaf_loads sinks, the clock tree's own
+# leaf size. The rest go, in groups of that size, onto copies of its buffer,
+# and the copies, as many as the parent drives, onto copies of the parent's
+# buffer on the grandparent net, because a released buffer of the tree
+# loaded beyond its size would delay every released register under it.
+proc eco2_sinks {net} {
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr sinks }
+    }
+    return $sinks
+}
+
+proc eco2_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# A copy of a tree buffer, placed at the mean of the cells it drives
+proc eco2_tree_copy {driver input loads} {
+    global block added_cells touched_nets clock_copies
+    set copy [odb::dbInst_create $block [$driver getMaster] eco2_clock_buffer_$clock_copies]
+    set net [odb::dbNet_create $block eco2_clock_net_$clock_copies]
+    $net setSigType CLOCK
+    incr clock_copies
+    eco2_connect $copy A $input
+    eco2_connect $copy Y $net
+    eco2_supplies $copy
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+        lassign $load inst pin
+        eco2_connect $inst $pin $net
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    $copy setPlacementStatus PLACED
+    lappend added_cells $copy
+    dict set touched_nets [$input getName] 1
+    puts "eco2: [$copy getName] copies [$driver getName] for [llength $loads] loads"
+    return $copy
+}
+
+set clock_copies 0
+set leaf_copies {}
+dict for {leaf_name insts} $leaf_joins {
+    set leaf [$block findNet $leaf_name]
+    set sinks [eco2_sinks $leaf]
+    set waiting {}
+    foreach inst $insts {
+        if {$sinks < $eco_leaf_loads} {
+            eco2_connect $inst CLK $leaf
+            incr sinks
+            puts "eco2: [$inst getName] clocked from $leaf_name"
+        } else {
+            lappend waiting [list $inst CLK]
+        }
+    }
+    if {![llength $waiting]} continue
+    set driver [eco2_driver $leaf]
+    if {$driver eq ""} { utl::error FLOW 84 "no buffer drives the leaf $leaf_name" }
+    set parent [[$driver findITerm A] getNet]
+    for {set first 0} {$first < [llength $waiting]} {incr first $eco_leaf_loads} {
+        set group [lrange $waiting $first [expr {$first + $eco_leaf_loads - 1}]]
+        dict lappend leaf_copies [$parent getName] [eco2_tree_copy $driver $parent $group]
+    }
+}
+
+# The leaf copies of a parent move onto copies of its buffer, unless a clock
+# gate drives it
+dict for {parent_name copies} $leaf_copies {
+    set parent [$block findNet $parent_name]
+    set driver [eco2_driver $parent]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set fanout [expr {[eco2_sinks $parent] - [llength $copies]}]
+    set grandparent [[$driver findITerm A] getNet]
+    for {set first 0} {$first < [llength $copies]} {incr first $fanout} {
+        set group [lmap copy [lrange $copies $first [expr {$first + $fanout - 1}]] {list $copy A}]
+        foreach load $group { [[lindex $load 0] findITerm A] disconnect }
+        eco2_tree_copy $driver $grandparent $group
+    }
 }
 
 # ============================================================================
@@ -431,11 +522,11 @@ proc eco2_scan_source {iterm} {
 }
 
 # Each new flop goes into the nearest link between two balanced CLK_CORE
-# flops that its own leaf clocks, so that the chain's order by place holds
+# flops that its home leaf clocks, so that the chain's order by place holds
 set fetch_pattern [lindex [lsearch -index 0 -inline $clock_offsets fetch] 1]
 foreach entry $registers {
     set inst [lindex $entry 0]
-    set clock [[$inst findITerm CLK] getNet]
+    set clock [dict get $home_leaf $inst]
     set best ""
     foreach sink [$clock getITerms] {
         set next [$sink getInst]

@@ -827,8 +827,14 @@ def build_edit(pending, check_seeds):
                 peer = patched.registers[leaf[1]]
                 if patched.cells[peer][0].startswith("DFF") and patched.cells[peer][1].get("CLK") == clock:
                     peers.add(layout.registers[leaf[1]])
+        # A register fed only by new ones, as in a new pipeline stage, takes
+        # the released flops of its own clock net instead
         if not peers:
-            fail(f"no released flop on the clock of {name} feeds it")
+            peers = {layout.registers[other] for other, peer in patched.registers.items()
+                     if other in layout.registers and patched.cells[peer][0].startswith("DFF")
+                     and patched.cells[peer][1].get("CLK") == clock}
+        if not peers:
+            fail(f"no released flop on the clock of {name}")
         registers.append([name, master, pins, sorted(peers)])
 
     # ============================================================================
