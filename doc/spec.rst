@@ -643,7 +643,7 @@ field 400 bits on 16,384                                symbol 13
 The cycle model of this section gives 5,166 cycles for a maximum slot with
 each field 400 bits on 16,384, C 2 and DMRS on symbols 2 and 11, because it
 answers every request in one cycle and does not wait for the whole symbol.
-The testbench gives 5,107 to 5,168 for one such slot between typical slots,
+The testbench gives 5,160 to 5,203 for one such slot between typical slots,
 and 5,277 to 5,950 for such slots back to back. The figures of this section
 come from run ``slot_figure`` of the testbench on the RTL of release 1.2.
 ``make eco2-slot-figure`` repeats the cases of the tables. The counts of
