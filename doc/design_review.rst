@@ -71,7 +71,7 @@ and status.
        T = 64 and T = 128 measuring cycles per row. Directed field with
        E = 8,192 against the reference model. Sustained run.
      - Passes. The polar unit bench gives 1.27 cycles per row at T = 128, and
-       runs fields and workload pass (heaviest 4,451).
+       runs fields and workload pass (heaviest 4,483).
    * - DR-3
      - CSI part 2 of the typical slot (E 6,144, N 1,024, T 111). Tiles break
        codeword order, so 318 to 825 positions take a repeat before their
@@ -158,7 +158,7 @@ and status.
      - low
      - The specification counts C, 467 cycles for C = 2.
      - Sustained run.
-     - Passes in run workload, 4,451 at most.
+     - Passes in run workload, 4,483 at most.
    * - DR-11
      - One HARQ-ACK bit on 23 REs at 256QAM, 51 PRBs, DMRS on 2 and 11. The
        standard reserves 45 REs of symbol 3 (every 13th) and puts the bit on
@@ -202,7 +202,7 @@ and status.
      - Cycle model at fetch width 4 gives 5,591 with 16 x 16 tiles and
        4,269 with 16 x 32. Polar unit test at T = 128. Sustained run.
      - Passes in the polar unit bench at T = 128 and in run workload (heaviest
-       4,451).
+       4,483).
    * - DR-14
      - 51 PRBs at 64QAM give 229.5 beats per symbol. A demapper that packs the
        next symbol into the half beat shifts every second symbol by 8 LLRs,
@@ -461,14 +461,18 @@ and status.
        scanner, which the triangle walk does at nearly every column: CSI part
        2 took about 5,030 cycles and the slot about 5,900.
      - high
-     - The last find is kept and answered again, and the scanner moves on to
-       the next RE of the field between seeks. A symbol with the slow mapping
-       is still passed once per band of 16 triangle rows (Specification
-       section 4.2).
+     - CSI part 2 beside both the HARQ-ACK region and CSI part 1 is mapped
+       by arithmetic, one RE a group (Specification section 2.3). Only CSI
+       part 2 beside REs reserved for a HARQ-ACK of at most 2 bits and CSI
+       part 1 is still scanned, once per band of 16 triangle rows.
      - Run shared_symbol_cycles: four such slots back to back, each within
-       4,600 cycles, each segment within its bound, no input stall.
-     - Passes from the repair of release 1.2 (4,216 cycles). Fails before it
-       with 9 errors (5,912 to 7,426 cycles).
+       4,600 cycles, each segment within its bound, no input stall. Runs
+       slot_figure of slow_shared and of the pair slow_pair_first and
+       slow_pair_second, held to 4,600 (``make eco2-bench-unmapped``).
+     - Passes with ECO 2's mapping patches (slot figures 4,163 and 4,274).
+       shared_symbol_cycles fails before the repair of release 1.2 with 9
+       errors (5,912 to 7,426 cycles), and the slot_figure runs fail on the
+       RTL of release 1.2 (6,713 and 6,696 cycles).
    * - DR-34
      - A slot cut by a beat 0 after its data walk had left the entry (QPSK,
        1 PRB, every data RE in symbol 3), or after its last LDPC beat had

@@ -469,10 +469,12 @@ number of CLK_CORE cycles from a slot's first configuration beat at
 ``dmp_*`` to its last beat on ``ldpc_*`` or ``polar_*``. With both decoders
 always ready and the demapper offering a beat every cycle, it is at most
 4,600 for the workload kinds of section 5 of the Pipsissewa-UCIDM
-Specification and for the slots that section 5.2 of that document lists from
-their configuration. Other legal slots leave later, up to 13,488 cycles
-measured, and slots of that kind sent back to back hold the input back. The east ports carry up to one beat per ``clk_dec`` cycle each, so
-an LDPC beat takes 1.106 CLK_CORE cycles.
+Specification and for the slots that the rule of section 5.2 of that
+document admits from their configuration. Other legal slots leave later, and
+slots of that kind sent back to back hold the input back. No bound on their
+figure is known, and the worst measured is 13,764 cycles. The east ports
+carry up to one beat per ``clk_dec`` cycle each, so an LDPC beat takes 1.106
+CLK_CORE cycles.
 
 ----------------------------------------------------------------------------
 7  Resets

@@ -109,7 +109,7 @@ The order inside CLK_CORE is input FIFO read, ``slot_config`` and
 read, ``read_crossbar``, fetch register, ``corner_turn`` or
 ``polar_rate_recovery``, output FIFO. The table below gives the latencies that
 the cycle model of section 5 assumes, and the RTL's own figure where one has
-been measured.
+been measured or counted.
 
 =======================================  ====================  ===============================
 Stage                                    Cycle model           RTL
@@ -119,7 +119,8 @@ FIFO read to bank write                  2 cycles              not measured
 Configuration to walker tables ready     64 cycles             48 CLK_DMP cycles, hidden
                                                                behind the LLR writes when the
                                                                slot starts early
-UCI request to response                  not modelled          15 to 16 cycles
+UCI request to response                  not modelled          19 to 20 cycles, from the
+                                                               stages (section 2.3)
 Bank read to fetch register              2 cycles              not measured
 Output FIFO write to read side           2 CLK_DEC cycles      not measured
 =======================================  ====================  ===============================
@@ -138,12 +139,28 @@ second. The polar unit asks for codeword positions as column segments of its
 triangle, at most 16 consecutive positions each, and the UCI walker maps them
 to bank rows, fetches and gathers them, and answers in request order.
 
-The UCI walker answers a request 15 to 16 cycles after taking it. The time
-goes to the rank of the position, the split into REs, seven mapping stages,
+The UCI walker answers a request 19 to 20 cycles after taking it. The time
+goes to the rank of the position, the split into REs, eleven mapping stages,
 the bank read, the fetch and the gather. The walker keeps the layout of the
 current symbol and that of the symbol left last, because a band of the
 triangle sweeps the segment and then returns to its start. A miss that the
 spare entry covers costs one cycle instead of a new lookup.
+
+The mapping stages find an RE's subcarrier from its rank by arithmetic. The
+rank times the field's step in the symbol gives the RE's index among the REs
+left to the field, and each class that the field skips there adds the
+members that lie before it, counted with a reciprocal of the class's
+spacing. A group holds up to three REs (two at 64QAM) where the field skips
+at most one class and that class fills the start of the symbol or the
+field's own step is 1, and one RE otherwise. CSI part 2 skips CSI part 1 and
+then the HARQ-ACK region in a symbol that holds both, one RE a group. In a symbol with REs of a 1 or 2-bit HARQ-ACK and no CSI part 1, the
+index of a CSI part 2 RE is its subcarrier, and the same stages find whether
+the HARQ-ACK overwrites it, one RE a group unless the HARQ-ACK takes every
+RE of the symbol. One case has no such form: CSI part 2 in a symbol that
+holds both REs reserved for a HARQ-ACK of at most 2 bits and CSI part 1.
+There the walker finds each RE with a scanner that classifies two
+subcarriers a cycle and passes the symbol once per band of 16 triangle rows
+(the slow mapping, section 5.2).
 
 Both walkers share ``FETCH_WIDTH`` reads per cycle to distinct banks, and the
 data walker is served first. Neither reads the bank that
@@ -378,8 +395,9 @@ CLK_CORE cycles from the slot's first configuration beat accepted at
 maximum slots, a beat offered every CLK_DMP cycle and both decoders always
 ready. The specification's limit is 4,600. The testbench measures it in its
 sustained run and prints ``FIGURE slot_cycles N``. The limit is met by the
-workload kinds and by the slots of section 5.2, and missed by other legal
-slots, which leave later (up to 13,488 cycles measured).
+workload kinds and by the slots that the rule of section 5.2 admits, and
+missed by other legal slots, which leave later. No bound on their figure is
+known, and the worst measured is 13,764 cycles (section 5.2).
 
 4.2  Derived sizes and margins
 ==============================
@@ -439,19 +457,22 @@ R               Column segments requested, the sum over triangle columns of
 g               RE groups per request: 1 at 256QAM, 2 at 64QAM and 16QAM, 3
                 at QPSK; the extra 1 is the accumulation step of a request
 L_spread        LLRs of the segment in symbols where its RE step is above 1
-L_one, s        LLRs in symbols where it is mapped around a spread HARQ-ACK
-                region or CSI part 1, one RE a cycle, with s = ceil(16 / Qm)
-                + 1 groups per request
+L_one, s        LLRs in symbols where it is mapped one RE a group (section
+                2.3), with s = ceil(16 / Qm) + 1 groups per request: around a
+                spread HARQ-ACK region or CSI part 1, and for CSI part 2 beside
+                both the HARQ-ACK region and CSI part 1, or beside REs of a 1
+                or 2-bit HARQ-ACK that do not fill the symbol
 S               Symbols that hold the segment; each band of 16 triangle rows
                 looks up each symbol once
 N               Mother code length; its drain rows give way to the next
                 segment's steps
-W_slow          Slow mapping of a CSI part 2 segment (section 5.2): P x (6 x
-                PRBs + 1) plus 2 x m + 2 for each request that reads m REs in
-                such a symbol, where P counts the pairs of band and slow symbol
-                that the requests read, at most ceil(T / 16) per symbol. The
-                scanner passes the symbol once per band, two subcarriers a
-                cycle.
+W_slow          Slow mapping of a CSI part 2 segment (section 2.3), in a
+                symbol that holds REs reserved for a HARQ-ACK of at most 2 bits and
+                CSI part 1: P x (6 x PRBs + 1) plus 2 x m + 2 for each request
+                that reads m REs in such a symbol, where P counts the pairs of
+                band and slow symbol that the requests read, at most
+                ceil(T / 16) per symbol. The scanner passes the symbol once
+                per band, two subcarriers a cycle.
 150             Field pick and rank table, row settle, polar start, walker
                 latency, step tail and output crossing
 H_next          When the next segment is a field without the triangle, the
@@ -460,10 +481,15 @@ H_next          When the next segment is a field without the triangle, the
 ==============  ==============================================================
 
 For E = 8,192, N = 1,024 and T = 128 at 256QAM in two symbols the bound is
-1,702 cycles. Of 11,214 segments held to it (run ``slot_figure``, section
-5.2), the closest came to 0.94 of its bound (QPSK, a 1-bit HARQ-ACK of 1,574
-LLRs), and the closest on the slow mapping to 0.78. A segment whose last LLR arrives late in the
-slot therefore cannot meet the slot figure, whatever the fetch width.
+1,702 cycles. Of 37,364 segments held to it in run ``eco2_f18`` (section
+5.2), 400 of them on the slow mapping, one exceeded it: the 1-bit HARQ-ACK
+of a QPSK slot on 4,940 reserved LLRs (50 PRBs, DMRS on symbols 3, 9 and
+12, CSI part 1 3 bits on 730), which leaves 295 to 325 cycles after its
+symbol against a bound of 255, on the RTL of release 1.2 as well. The
+closest of the others came to 0.96 of its bound (256QAM, a 1-bit HARQ-ACK
+on 23,968 LLRs), and the closest on the slow mapping to 0.84. A segment
+whose last LLR arrives late in the slot therefore cannot meet the slot
+figure, whatever the fetch width.
 
 4.3  Fetch width
 ================
@@ -568,33 +594,18 @@ hand-over between the two tile buffers.
 ====================================
 
 The slot figure of 4,600 cycles is met by the workload kinds (section 5.4)
-and by the slots described in this section, and missed by other legal slots.
-Two paths set it. The polar path takes one segment at a time within the bound
-of section 4.2, so a slot misses when its segments take longer than its input
-or when its last segment ends in a late symbol. The data walker reads two REs
-a cycle, so at 64QAM, 16QAM and QPSK a slot of data sent at the full input
-rate takes longer to walk than to enter. Slots that miss are delivered whole.
-Sent back to back, each starts later than the one before until the banks
-stop the input, and the figure settles at two to three times the slower
-path's time.
+and by the slots that the rule of this section admits, and missed by other
+legal slots. Two paths set it. The polar path takes one segment at a time
+within the bound of section 4.2, so a slot misses when its segments take
+longer than its input or when its last segment ends in a late symbol. The
+data walker reads two REs a cycle, so at 64QAM, 16QAM and QPSK a slot of
+data sent at the full input rate takes longer to walk than to enter. Slots
+that miss are delivered whole. Sent back to back, each starts later than the
+one before until the banks stop the input, and the figure settles at two to
+three times the slower path's time.
 
-A maximum slot (256QAM, 51 PRBs, two DMRS symbols) meets 4,600 back to back
-when its UCI LLRs (G_ACK + G_CSI1 + G_CSI2) stay within the limit below for
-the symbol that holds its last UCI LLR.
-
-====================  ========================  ==============================
-Last UCI symbol       UCI LLRs that meet 4,600  Smallest miss measured
-====================  ========================  ==============================
-0 to 8                every load measured,      none
-                      up to 32,744
-9 or 10               37,664                    39,504 LLRs, 4,855 cycles
-11                    18,744                    18,792 LLRs, 4,642 cycles
-12                    8,288                     8,352 LLRs, 4,800 cycles
-13                    4,832                     4,896 LLRs, 4,916 cycles
-====================  ========================  ==============================
-
-Any other slot meets 4,600 back to back when the estimate below admits it.
-All times are CLK_CORE cycles.
+The rule takes the quantities below from the slot's configuration. All times
+are CLK_CORE cycles.
 
 ==============  ==============================================================
 Quantity        Estimate
@@ -603,9 +614,12 @@ B               ceil(12 x PRBs x Qm / 16), beats per data symbol
 S               1.125 x (2 + data symbols x B), input time
 D               9 x the sum over code blocks of ceil(E / (16 x Qm)) at QPSK,
                 16QAM and 64QAM, data walker time; 0 at 256QAM
-c               k x R + 40 for each polar or Reed-Muller segment, with R as
+c               for each segment: k x R + 40 for a polar segment, with R as
                 in section 4.2 and k = 1.3, 2.3, 2.2 and 3.3 at 256QAM,
-                64QAM, 16QAM and QPSK
+                64QAM, 16QAM and QPSK; (g + 1) x R + 40 for a segment without
+                the triangle (Reed-Muller, 1 or 2-bit HARQ-ACK), with g as in
+                section 4.2; plus W_slow of section 4.2 for a CSI part 2
+                segment that reads a symbol on the slow mapping
 r               1.125 x (2 + (n + 1) x B) for each segment, where n data
                 symbols come before the one holding its last LLR
 W               sum of c over the segments
@@ -613,31 +627,57 @@ tail            the segments taken in order of r, t = max(t, r) + c for each,
                 then 50 + N / 16 of the last
 ==============  ==============================================================
 
-A symbol is on the slow mapping when it holds CSI part 2 and either REs of a
-1 or 2-bit HARQ-ACK, or both the HARQ-ACK region and CSI part 1. There the
-UCI walker finds each RE by scanning the symbol, once per band of 16
-triangle rows, so each CSI part 2 segment that reads such a symbol adds
-W_slow of section 4.2 to its c. In a slot with a 1 or 2-bit HARQ-ACK each r
-and S grow by 56 cycles, the wait while its configuration is derived.
+In a slot with a 1 or 2-bit HARQ-ACK each r and S grow by 56 cycles, the
+wait while its configuration is derived. A maximum slot (256QAM, 51 PRBs, two
+DMRS symbols) meets 4,600 back to back when W is at most S and the tail is
+at most 4,450. Any other slot meets it when D and W are at most S and the
+tail is at most 4,500, or when 3.2 x max(D, W) is at most 4,600.
 
-The slot meets 4,600 if D and W are at most S and the tail is at most 4,500,
-or if 3.2 x max(D, W) is at most 4,600. The estimate is fitted to the
-measured slots and is sufficient, not exact. Of the 576 configurations
-measured on the RTL of release 1.2, 290 met 4,600, the estimate admits 187,
-and none that it admits missed. Slow-mapping slots that it does not admit
-reach up to 11,525 cycles.
+A symbol is on the slow mapping when it holds CSI part 2, REs reserved for a
+HARQ-ACK of at most 2 bits and CSI part 1 (section 2.3). There the UCI walker
+finds each RE by scanning the symbol once per band of 16 triangle rows, which
+the term W_slow in c accounts for.
 
-The worst figures measured back to back are given below.
+The rule is fitted to measured slots and is sufficient, not exact. Run
+``eco2_f18`` (``scripts/figure_sweep.py`` with seeds 1 to 4) drew 2,900
+legal configurations at random, half of them maximum slots with loads near
+the limits, and ran each with 21 directed runs as four slots back to back.
+Its counts are given below. The limits of 4,450 and 4,500 were set on seeds
+1 to 3, and seed 4 held them.
+
+==================  ======  =============  ========  ===================  ==================
+Slots               Runs    Met 4,600      Admitted  Admitted and missed  Largest admitted
+==================  ======  =============  ========  ===================  ==================
+Maximum slots       1,461   1,286          1,160     none                 4,584 cycles
+Other slots         1,460   964            624       none                 4,401 cycles
+With a symbol on    132     62             33        none                 part of the rows
+the slow mapping                                                          above
+==================  ======  =============  ========  ===================  ==================
+
+The load of UCI LLRs alone does not decide. For a maximum slot whose last
+UCI symbol is 12, a load of 5,864 LLRs missed while loads up to 28,992 met
+the figure, because the figure follows the symbols in which the segments
+end and the cost of each.
+
+No bound on the slot figure of every legal slot is known. The worst figures
+measured back to back are given below, from run ``eco2_f18`` and, with eight
+slots, from the same run of the testbench on the first two.
 
 ============================================  ========  ========================
 Slot                                          Figure    Slower path
 ============================================  ========  ========================
-64QAM, 51 PRBs, DMRS on symbol 2, C 1, each   13,488    polar, 6 segments
+16QAM, 51 PRBs, DMRS on symbols 3, 5, 10      13,764    polar, slow mapping
+and 11, C 1, HARQ-ACK 1 bit on 3,060 with
+4,224 reserved, CSI part 1 545 bits on
+10,368, CSI part 2 12 bits on 7,004
+64QAM, 51 PRBs, DMRS on symbol 2, C 1, each   13,552    polar, 6 segments
 field 400 bits on 15,900
-QPSK, 51 PRBs, DMRS on 2 and 11, C 2, data    10,258    data walker
+Maximum slot, DMRS on 2 and 6, C 7, HARQ-ACK  11,702    polar, slow mapping
+1 bit on 800 with 9,344 reserved, CSI part 1
+10 bits on 10,888, CSI part 2 786 bits on
+16,384
+QPSK, 51 PRBs, DMRS on 2 and 11, C 2, data    10,212    data walker
 only
-Maximum slot, DMRS on 6 and 12, C 2, each     6,687     polar, last segment in
-field 400 bits on 16,384                                symbol 13
 ============================================  ========  ========================
 
 The cycle model of this section gives 5,166 cycles for a maximum slot with
@@ -645,16 +685,15 @@ each field 400 bits on 16,384, C 2 and DMRS on symbols 2 and 11, because it
 answers every request in one cycle and does not wait for the whole symbol.
 The testbench gives 5,160 to 5,203 for one such slot between typical slots,
 and 5,277 to 5,950 for such slots back to back. The figures of this section
-come from run ``slot_figure`` of the testbench on the RTL of release 1.2.
-``make eco2-slot-figure`` repeats the cases of the tables. The counts of
-configurations come from sweeps of that run whose drivers are not part of
-the project.
+come from run slot_figure of the testbench on the RTL of ECO 2 with its
+mapping patches. ``make eco2-slot-figure`` repeats the named cases, and
+``scripts/figure_sweep.py`` the counts.
 
 5.3  What the model leaves out
 ==============================
 
 The pipeline latencies of section 2.2 are estimates, and the model answers a
-polar request without the walker's latency of 15 to 16 cycles. It also keeps
+polar request without the walker's latency of 19 to 20 cycles. It also keeps
 the input FIFO at 16 entries, where the RTL has 8. The drain is taken as 64
 cycles for every mother code, which is pessimistic below N = 1,024. The
 model checks no data, so the sustained run of the testbench is the
@@ -677,14 +716,16 @@ Kind               Model        Testbench run  Margin
 =================  ===========  =============  ========
 typical            4,155        4,159          441
 late HARQ-ACK      4,161        4,166          434
-heaviest UCI       4,269        4,451          149
+heaviest UCI       4,269        4,483          117
 =================  ===========  =============  ========
 
 The input never stalls in that run. The LDPC port sets the figure of the
 typical and late kinds, which come within a few cycles of the model. The
-polar port sets that of the heaviest kind, which is 182 cycles later than the
-model, whose polar path has no request latency. At width 3 the same run
-gives 4,505 for the heaviest kind.
+polar port sets that of the heaviest kind, which is 214 cycles later than the
+model, whose polar path has no request latency. The figures are those of the
+RTL of ECO 2 with its mapping patches, whose four added mapping stages make
+the heaviest kind 32 cycles later than in release 1.2. At width 3 the same
+run gave 4,505 for the heaviest kind on the RTL of release 1.0.
 
 ----------------------------------------------------------------------------
 6  Clocks, resets and crossings
