@@ -53,3 +53,5 @@ eco2_c16,eco2.rst,ci,,,,,,,make ci (.ci/run) from a clean clone of commit 513d66
 eco2_u17,eco2.rst,bench,,,,,,,make eco2-bench-unmapped on commit 61ed307: slot_figure of slow_shared (6713 cycles) and of slow_pair_first and slow_pair_second (6696) fail on the release-1.2 RTL with 2 errors each; both pass in make eco2-bench-sim with the mapping patches (4163 and 4274)
 eco2_f18,eco2.rst,bench,,,,,,,scripts/figure_sweep.py on the mapped RTL and bench (seeds 1 to 4; 2921 runs of four slots back to back): 2920 pass; the rule of Specification 5.2 admits 1160 of 1286 maximum slots and 624 of 964 other slots that met 4600 and no slot that missed; one 1-bit HARQ-ACK segment at QPSK over its segment bound
 eco2_l19,eco2.rst,eco,14.3,,6.5,140,0,,make eco2 with the mapping patches of commit 61ed307 and the layout stage of commit 1c99086 (comments aside): ECO DEF b9578291; 1032 endpoints changed 728 registers added 15 dropped; 7841 cells added 4582 removed none moved or resized; 59 clock buffer copies; make eco2-report (flow extraction) setup SS +14.3 ps and hold FF +6.5 ps (scan_shift); eco2-own-checks pass; frozen passes with --only frozen,goals (17898 nets rerouted)
+eco2_c21,eco2.rst,ci,,,,,,,make ci (.ci/run) from a clean clone of commit 0099f87 with an empty HOME: passed in 905 s; eco2 coverage 98.7% and 97.1%; mutants 93.3% and 95.0%; sustained slot figure 4483 cycles
+eco2_e20,eco2.rst,signoff,,,,,,,make eco2-signoff SIGNOFF_JOBS=4 from a clean clone of commit 0099f87 where the locked limits are found: release 1.0 and 1.1 rebuilt and checked by DEF hash; ECO DEF b9578291 as eco2_l19; lock size structure design frozen crossings equiv passed; stopped twice when the machine ran out of memory (08:43 and 09:25); no record written
