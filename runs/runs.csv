@@ -55,3 +55,4 @@ eco2_f18,eco2.rst,bench,,,,,,,scripts/figure_sweep.py on the mapped RTL and benc
 eco2_l19,eco2.rst,eco,14.3,,6.5,140,0,,make eco2 with the mapping patches of commit 61ed307 and the layout stage of commit 1c99086 (comments aside): ECO DEF b9578291; 1032 endpoints changed 728 registers added 15 dropped; 7841 cells added 4582 removed none moved or resized; 59 clock buffer copies; make eco2-report (flow extraction) setup SS +14.3 ps and hold FF +6.5 ps (scan_shift); eco2-own-checks pass; frozen passes with --only frozen,goals (17898 nets rerouted)
 eco2_c21,eco2.rst,ci,,,,,,,make ci (.ci/run) from a clean clone of commit 0099f87 with an empty HOME: passed in 905 s; eco2 coverage 98.7% and 97.1%; mutants 93.3% and 95.0%; sustained slot figure 4483 cycles
 eco2_e20,eco2.rst,signoff,,,,,,,make eco2-signoff SIGNOFF_JOBS=4 from a clean clone of commit 0099f87 where the locked limits are found: release 1.0 and 1.1 rebuilt and checked by DEF hash; ECO DEF b9578291 as eco2_l19; lock size structure design frozen crossings equiv passed; stopped twice when the machine ran out of memory (08:43 and 09:25); no record written
+eco2_c22,eco2.rst,ci,,,,,,,make ci (.ci/run) from a clean clone of commit b73da29 with an empty HOME: passed in 713 s
