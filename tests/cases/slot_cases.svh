@@ -136,6 +136,34 @@ function automatic slot_cfg_t data_tail(bit [30:0] c_init);
 endfunction
 
 // ============================================================================
+// CSI part 2 on the last reserved symbol
+// ============================================================================
+
+// In each slot the last symbol with REs reserved for a 1 or 2-bit HARQ-ACK
+// also holds CSI part 1 and CSI part 2. Counts and steps d are those of that
+// symbol.
+function automatic void reserved_symbol_cases(ref slot_case_t list[$]);
+  // 138 of 612 reserved at d 4, CSI part 1 150 at d 3, HARQ-ACK 50 at d 2
+  list.push_back(slot_case("reserved_spread_qm8",        make_cfg(8, 51, 14'h0801, 31'h0, 3,    2,  400,  1104,   60,  1200, 100, 6000)));
+  // 175 of 612 reserved at d 3, CSI part 1 150 at d 2, HARQ-ACK ends in symbol 3
+  list.push_back(slot_case("reserved_spread_no_ack_qm4", make_cfg(4, 51, 14'h0804, 31'h0, 4,    1,  400,  3148,  200,  5496, 150, 4696)));
+  // subcarriers 0 to 449 reserved, CSI part 1 60 of the other 162 at d 2
+  list.push_back(slot_case("reserved_step_one_qm2",      make_cfg(2, 51, 14'h0208, 31'h0, 2,    2,  300,   900,  100,  3792,  40, 1304)));
+  // one PRB, 4 reserved at d 3, CSI part 1 7 of the other 8 at d 1
+  list.push_back(slot_case("reserved_csi1_step_one_qm6", make_cfg(6,  1, 14'h0401, 31'h0, 1,    1,   12,    24,   12,    42,   5,   90)));
+  // one PRB, 5 reserved at d 2, CSI part 1 on the other 7, CSI part 2 on the reserved 5
+  list.push_back(slot_case("reserved_csi1_whole_qm4",    make_cfg(4,  1, 14'h0004, 31'h0, 1,    2,   12,    20,   20,   124,   4,   44)));
+  // 200 of 612 reserved at d 3, CSI part 1 150 at d 2, CSI part 2 ends with 134 at d 3
+  list.push_back(slot_case("reserved_csi2_spread_qm6",   make_cfg(6, 51, 14'h0402, 31'h0, 5,    2,  600,  1200,  300,  4572,  60,  804)));
+  // 150 of 612 reserved at d 4, CSI part 1 200 at d 2, CSI part 2 ends with 150 at d 2, HARQ-ACK ends in symbol 1
+  list.push_back(slot_case("reserved_no_ack_spread_qm2", make_cfg(2, 51, 14'h0801, 31'h0, 2,    1,  200,  1524,  100,   400, 100, 1524)));
+  // one reserved RE and one CSI part 1 RE in 612, CSI part 2 ends with 2 at d 305
+  list.push_back(slot_case("reserved_single_qm8",        make_cfg(8, 51, 14'h0801, 31'h0, 2,    1,    8,     8,    3,     8,   3,   16)));
+  // one PRB, HARQ-ACK on all 4 reserved REs, CSI part 2 ends with 3 at d 3
+  list.push_back(slot_case("reserved_ack_every_qm8",     make_cfg(8,  1, 14'h0002, 31'h0, 1,    2,   32,    32,   12,   120,   6,   24)));
+endfunction
+
+// ============================================================================
 // Slot figure beyond the workload kinds
 // ============================================================================
 
@@ -170,6 +198,7 @@ function automatic void figure_cases(ref slot_case_t list[$]);
   list.push_back(slot_case("six_segments_limit", make_cfg(8, 51, 14'h000c, 31'h0,  3,  697, 12920,     0,  764, 12984, 389, 11760)));
   // a 1-bit HARQ-ACK at QPSK on 4,940 reserved LLRs, above its segment bound
   list.push_back(slot_case("reserved_qpsk_ack",  make_cfg(2, 50, 14'h1208, 31'h0,  1,    1,   400,  4940,    3,   730,   0,     0)));
+  reserved_symbol_cases(list);
 endfunction
 
 // ============================================================================
