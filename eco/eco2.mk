@@ -12,7 +12,7 @@ ECO2_SRC      := $(ECO2_DIR)/src
 ECO2_DESIGN   := $(ECO2_DIR)/design.json
 ECO2_PATCHES  := eco/eco1_rtl.patch eco/eco1_bench.patch eco/eco2_rtl.patch eco/eco2_bench.patch \
                  eco/eco2_repair_rtl.patch eco/eco2_repair_bench.patch eco/eco2_mapping_rtl.patch \
-                 eco/eco2_mapping_bench.patch
+                 eco/eco2_mapping_bench.patch eco/eco2_reserved_rtl.patch
 ECO2_SIGNOFF  := signoff/$(TOP)_eco2.toml
 
 # Runs of the slot, framing and reset repairs, each failing on the RTL
@@ -26,6 +26,17 @@ ECO2_REPAIR_RUNS := +test=shared_symbol_cycles +test=cut_whole_ldpc_abort +test=
 # as case:slots, each held to 4,600 cycles and failing on the RTL without
 # eco/eco2_mapping_rtl.patch (make eco2-bench-unmapped)
 ECO2_MAPPING_CASES := slow_shared:4 slow_pair_first,slow_pair_second:4
+
+# Slot figure runs of CSI part 2 beside the reserved REs of a 1-2 bit
+# HARQ-ACK and CSI part 1, held to 4,600 and failing on the RTL without
+# eco/eco2_reserved_rtl.patch (make eco2-bench-unreserved)
+ECO2_RESERVED_HELD := reserved_spread_no_ack_qm4:2 reserved_step_one_qm2:2
+
+# Slot cases of that symbol, compared beat by beat with the model, with
+# their figures printed but not bounded
+ECO2_RESERVED_CASES := reserved_spread_qm8:2 reserved_spread_no_ack_qm4:2 reserved_step_one_qm2:2 \
+                       reserved_csi1_step_one_qm6:2 reserved_csi1_whole_qm4:2 reserved_csi2_spread_qm6:2 \
+                       reserved_no_ack_spread_qm2:2 reserved_single_qm8:2 reserved_ack_every_qm8:2
 
 # Directed runs of the twice-patched bench beyond its twelve, in the probe
 # wrapper: those of ECO 1 and those of ECO 2
@@ -66,18 +77,19 @@ ECO2_OPEN_RUNS := +test=early_stray +test=early_stray_control
 ECO2_OPEN_CASES := reserved_wide:3 reserved_qm4:3 six_segments_limit:4 reserved_qpsk_ack:4
 
 # Slot figure runs of $(2) in the copy under $(1), each held to 4,600
+# unless $(3) is given as none
 define eco2_figure_runs
 	status=0; \
 	for entry in $(2); do \
 	  figure_case=$${entry%%:*}; slots=$${entry##*:}; \
 	  $(MAKE) --no-print-directory -C $(1) -f $(CURDIR)/tools/bench.mk bench-sim-one BUILD=$(abspath $(1)/..) \
-	    TEST="slot_figure +figure_case=$$figure_case +slots=$$slots +slot_bound=4600 +timeout_us=3000" PROBE=1 \
+	    TEST="slot_figure +figure_case=$$figure_case +slots=$$slots $(if $(filter none,$(3)),,+slot_bound=4600 )+timeout_us=3000" PROBE=1 \
 	    PROBE_BENCH_FILE="$(ECO2_PROBE_DEFINE) tb/uci_demux_probe_tb.sv" || status=1; \
 	done; \
 	exit $$status
 endef
 
-.PHONY: eco2-sources eco2-bench-sim eco2-bench-released eco2-bench-unrepaired eco2-bench-unmapped eco2-open-runs \
+.PHONY: eco2-sources eco2-bench-sim eco2-bench-released eco2-bench-unrepaired eco2-bench-unmapped eco2-bench-unreserved eco2-open-runs \
         eco2-slot-figure
 
 # ============================================================================
@@ -120,7 +132,8 @@ eco2-bench-sim: $(ECO2_DESIGN)
 	done
 	$(MAKE) --no-print-directory -C $(ECO2_SRC) -f $(CURDIR)/tools/bench.mk bench-sim-one BUILD=$(abspath $(ECO2_DIR)) \
 	  TEST=workload BENCH_SEED=$(ECO2_STALL_SEED)
-	$(call eco2_figure_runs,$(ECO2_SRC),$(ECO2_MAPPING_CASES))
+	$(call eco2_figure_runs,$(ECO2_SRC),$(ECO2_MAPPING_CASES) $(ECO2_RESERVED_HELD))
+	$(call eco2_figure_runs,$(ECO2_SRC),$(ECO2_RESERVED_CASES),none)
 
 # A copy of the locked RTL and bench in $(1) with the patches $(2) applied
 define eco2_patched_copy
@@ -157,18 +170,28 @@ eco2-bench-released:
 ECO2_UNREPAIRED := $(ECO2_DIR)/unrepaired
 
 eco2-bench-unrepaired:
-	$(call eco2_patched_copy,$(ECO2_UNREPAIRED),$(filter-out eco/eco2_repair_rtl.patch eco/eco2_mapping_rtl.patch,$(ECO2_PATCHES)))
+	$(call eco2_patched_copy,$(ECO2_UNREPAIRED),$(filter-out eco/eco2_repair_rtl.patch eco/eco2_mapping_rtl.patch \
+	  eco/eco2_reserved_rtl.patch,$(ECO2_PATCHES)))
 	$(MAKE) --no-print-directory -C $(ECO2_UNREPAIRED) -f $(CURDIR)/tools/bench.mk bench-sim \
 	  BUILD=$(abspath $(ECO2_UNREPAIRED)) PROBE_BENCH_RUNS="$(ECO2_REPAIR_RUNS)" \
 	  PROBE_BENCH_FILE="$(ECO2_PROBE_DEFINE) tb/uci_demux_probe_tb.sv"
 
 # The mapping runs on the release-1.2 RTL (every patch but
-# eco/eco2_mapping_rtl.patch): the failing runs of the mapping's record
+# eco/eco2_mapping_rtl.patch and eco/eco2_reserved_rtl.patch, which applies
+# only on top of it): the failing runs of the mapping's record
 ECO2_UNMAPPED := $(ECO2_DIR)/unmapped
 
 eco2-bench-unmapped:
-	$(call eco2_patched_copy,$(ECO2_UNMAPPED)/src,$(filter-out eco/eco2_mapping_rtl.patch,$(ECO2_PATCHES)))
+	$(call eco2_patched_copy,$(ECO2_UNMAPPED)/src,$(filter-out eco/eco2_mapping_rtl.patch eco/eco2_reserved_rtl.patch,$(ECO2_PATCHES)))
 	$(call eco2_figure_runs,$(ECO2_UNMAPPED)/src,$(ECO2_MAPPING_CASES))
+
+# The held runs of the reserved symbol on the RTL without
+# eco/eco2_reserved_rtl.patch: the failing runs of that patch's record
+ECO2_UNRESERVED := $(ECO2_DIR)/unreserved
+
+eco2-bench-unreserved:
+	$(call eco2_patched_copy,$(ECO2_UNRESERVED)/src,$(filter-out eco/eco2_reserved_rtl.patch,$(ECO2_PATCHES)))
+	$(call eco2_figure_runs,$(ECO2_UNRESERVED)/src,$(ECO2_RESERVED_HELD))
 
 # Slot figures beyond the workload kinds (Specification section 5.2): each
 # case back to back at the full rate with both decoders ready, as case:slots.
@@ -232,7 +255,7 @@ ECO2_REPORTS := $(ECO2_DIR)/report
 
 # The synthesis reads only the patched RTL, so a change of the bench alone
 # leaves it and the layout as they are
-$(eval $(call stamp_rule,eco2_synth,$(RTL_FILES) eco/eco1_rtl.patch eco/eco2_rtl.patch eco/eco2_repair_rtl.patch eco/eco2_mapping_rtl.patch design.json constraints/$(TOP).func.sdc tools/synth.tcl tools/tools.mk,$(PARAMETERS)))
+$(eval $(call stamp_rule,eco2_synth,$(RTL_FILES) eco/eco1_rtl.patch eco/eco2_rtl.patch eco/eco2_repair_rtl.patch eco/eco2_mapping_rtl.patch eco/eco2_reserved_rtl.patch design.json constraints/$(TOP).func.sdc tools/synth.tcl tools/tools.mk,$(PARAMETERS)))
 $(eval $(call stamp_rule,eco2_change,$(STAMPS)/eco2_synth.sha256 $(ECO1_NETLIST) $(ECO1_BASE).v scripts/eco2_patch.py scripts/eco2_pair.py tools/eco2.mk tools/eco2_check.sh tools/eco2_points.sh tools/equivalence_job.sh tools/equivalence_netlist.py))
 $(eval $(call stamp_rule,eco2,$(STAMPS)/eco2_change.sha256 $(COMMON_INPUTS) constraints/$(TOP).scan_shift.sdc flow/offsets.tcl flow/scan.tcl flow/eco2.tcl flow/eco2_change.tcl flow/eco2_touched.tcl flow/eco2_hold.tcl flow/eco2_keep.tcl))
 $(eval $(call stamp_rule,eco2_final,$(STAMPS)/eco2.sha256 scripts/merge_gds.py scripts/eco2_record.py))
