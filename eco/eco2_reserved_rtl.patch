@@ -1,26 +1,36 @@
 diff -ruN a/rtl/field_addr_gen.sv b/rtl/field_addr_gen.sv
 --- a/rtl/field_addr_gen.sv
 +++ b/rtl/field_addr_gen.sv
-@@ -208,6 +208,7 @@
+@@ -14,6 +14,7 @@
+   input  logic [1:0]                    entry_valid,
+   input  logic [1:0]                    entry_cut,
+   input  slot_params_t [1:0]            entry_params,
++  input  reserved_t [1:0]               entry_reserved,
+   input  logic                          write_entry,
+   input  logic                          writing,
+   input  logic                          slot_begin,
+@@ -208,6 +209,8 @@
      .test_enable (test_enable),
      .flow        (flow),
      .group     (group),
 +    .params    (entry_params[uci_entry]),
++    .reserved  (entry_reserved[uci_entry]),
      .ops_valid (ops_valid),
      .ops       (ops),
      .ops_count (ops_count),
 diff -ruN a/rtl/field_uci_map.sv b/rtl/field_uci_map.sv
 --- a/rtl/field_uci_map.sv
 +++ b/rtl/field_uci_map.sv
-@@ -9,6 +9,7 @@
+@@ -9,6 +9,8 @@
    input  logic             test_enable,
    input  logic             flow,
    input  uci_group_t       group,
 +  input  slot_params_t     params,
++  input  reserved_t        reserved,
    output logic             ops_valid,
    output uci_op_t [3:0]    ops,
    output logic [2:0]       ops_count,
-@@ -27,6 +28,7 @@
+@@ -27,6 +29,7 @@
  
    // fields a group needs after its inner exclusion
    typedef struct packed {
@@ -28,7 +38,7 @@ diff -ruN a/rtl/field_uci_map.sv b/rtl/field_uci_map.sv
      logic              valid;
      logic [1:0]        mode;
      logic [9:0]        step;
-@@ -45,13 +47,15 @@
+@@ -45,13 +48,15 @@
    } outer_t;
  
    function automatic outer_t outer(uci_group_t from);
@@ -47,7 +57,7 @@ diff -ruN a/rtl/field_uci_map.sv b/rtl/field_uci_map.sv
      logic              valid;
      logic [1:0]        mode;
      logic [9:0]        divisor;
-@@ -80,8 +84,8 @@
+@@ -80,8 +85,8 @@
    } lanes_t;
  
    function automatic carry_t carry(outer_t from);
@@ -58,7 +68,7 @@ diff -ruN a/rtl/field_uci_map.sv b/rtl/field_uci_map.sv
               first_bit: from.first_bit, tiny: from.tiny, zero: from.zero, last: from.last};
    endfunction
  
-@@ -168,6 +172,7 @@
+@@ -168,6 +173,7 @@
    logic [9:0]  r_index;
    logic [9:0]  r_quotient;
    logic [1:0]  r_mode;
@@ -66,7 +76,7 @@ diff -ruN a/rtl/field_uci_map.sv b/rtl/field_uci_map.sv
    logic [9:0]  r_reach;
    logic [10:0] q_left;
  
-@@ -179,16 +184,126 @@
+@@ -179,16 +185,126 @@
        r_index <= 10'd0;
        r_quotient <= 10'd0;
        r_mode <= MAP_PLAIN;
@@ -104,8 +114,8 @@ diff -ruN a/rtl/field_uci_map.sv b/rtl/field_uci_map.sv
 +      p_past <= 1'b0;
 +      p_reserved <= 1'b0;
 +    end else begin
-+      p_number <= 10'((20'(e_index) * 20'(params.reserved.recip) + 20'(params.reserved.recip)) >> 10);
-+      p_past <= (e_index >= params.reserved.past);
++      p_number <= 10'((20'(e_index) * 20'(reserved.recip) + 20'(reserved.recip)) >> 10);
++      p_past <= (e_index >= reserved.past);
 +      p_reserved <= e_group.reserved;
 +    end
 +  end
@@ -169,8 +179,8 @@ diff -ruN a/rtl/field_uci_map.sv b/rtl/field_uci_map.sv
 +  logic [1:0][9:0] r_rest;
 +
 +  assign r_above = ($signed({r_balance[17], r_balance}) + $signed({9'd0, r_divisor}))
-+                   >= $signed({2'd0, params.reserved.spacing});
-+  assign r_on    = r_above ? (r_balance <= $signed({1'b0, params.reserved.spacing})) : (r_balance <= 18'sd0);
++                   >= $signed({2'd0, reserved.spacing});
++  assign r_on    = r_above ? (r_balance <= $signed({1'b0, reserved.spacing})) : (r_balance <= 18'sd0);
 +
 +  always_comb begin
 +    for (int n = 0; n < 2; n++) begin
@@ -193,7 +203,7 @@ diff -ruN a/rtl/field_uci_map.sv b/rtl/field_uci_map.sv
    outer_t     s_group;
    logic [9:0] s_index;
  
-@@ -205,6 +320,19 @@
+@@ -205,6 +321,19 @@
        endcase
        s_group <= r_group;
        s_index <= r_index + skipped;
@@ -213,7 +223,7 @@ diff -ruN a/rtl/field_uci_map.sv b/rtl/field_uci_map.sv
      end
    end
  
-@@ -274,6 +402,10 @@
+@@ -274,6 +403,10 @@
      end else begin
        h_group <= g_group;
        h_index <= g_index;
@@ -343,7 +353,15 @@ diff -ruN a/rtl/field_uci_walker.sv b/rtl/field_uci_walker.sv
 diff -ruN a/rtl/slot_config.sv b/rtl/slot_config.sv
 --- a/rtl/slot_config.sv
 +++ b/rtl/slot_config.sv
-@@ -238,6 +238,7 @@
+@@ -26,6 +26,7 @@
+   output logic [1:0]          entry_valid,
+   output logic [1:0]          entry_cut,
+   output slot_params_t [1:0]  entry_params,
++  output reserved_t [1:0]     entry_reserved,
+   output logic                write_entry,
+   output logic                writing,
+   input  logic [1:0]          entry_release
+@@ -238,6 +239,7 @@
        .rst_n     (rst_n),
        .start     (steps_start),
        .dividend  (class_avail[c]),
@@ -351,7 +369,7 @@ diff -ruN a/rtl/slot_config.sv b/rtl/slot_config.sv
        .divisor   ((class_members[c] == 10'd0) ? 10'd1 : class_members[c]),
        .busy      (step_busy[c]),
        .quotient  (step_quotient[c]),
-@@ -250,6 +251,7 @@
+@@ -250,6 +252,7 @@
      .rst_n     (rst_n),
      .start     (steps_start),
      .dividend  (data_res),
@@ -359,7 +377,7 @@ diff -ruN a/rtl/slot_config.sv b/rtl/slot_config.sv
      .divisor   ((blocks == 4'd0) ? 4'd1 : blocks),
      .busy      (blocks_busy),
      .quotient  (blocks_quotient),
-@@ -268,6 +270,7 @@
+@@ -268,6 +271,7 @@
        .rst_n     (rst_n),
        .start     (recip_start),
        .dividend  (11'd1024),
@@ -367,7 +385,7 @@ diff -ruN a/rtl/slot_config.sv b/rtl/slot_config.sv
        .divisor   ((recip_divisor[c] == 10'd0) ? 10'd1 : recip_divisor[c]),
        .busy      (recip_busy[c]),
        .quotient  (recip_quotient[c]),
-@@ -276,6 +279,87 @@
+@@ -276,6 +280,87 @@
    end
  
    // --------------------------------------------------------------------------
@@ -455,14 +473,14 @@ diff -ruN a/rtl/slot_config.sv b/rtl/slot_config.sv
    // Polar parameters per field
    // --------------------------------------------------------------------------
    logic [2:0][10:0] field_payload;
-@@ -896,6 +980,10 @@
+@@ -896,6 +981,10 @@
  
    always_ff @(posedge clk) begin
      if (state == POLAR) begin
-+      entry_params[alloc_entry].reserved <= '{recip: reserved_recip,
-+                                              spacing: (reserved_spacing[18:17] != 2'd0) ? 17'h1ffff
-+                                                                                         : reserved_spacing[16:0],
-+                                              past: reserved_before + reserved_count};
++      entry_reserved[alloc_entry] <= '{recip: reserved_recip,
++                                       spacing: (reserved_spacing[18:17] != 2'd0) ? 17'h1ffff
++                                                                                  : reserved_spacing[16:0],
++                                       past: reserved_before + reserved_count};
        entry_params[alloc_entry].qm <= qm;
        entry_params[alloc_entry].subcarriers <= subcarriers;
        entry_params[alloc_entry].dmrs_mask <= dmrs_mask;
@@ -494,6 +512,33 @@ diff -ruN a/rtl/slot_divider.sv b/rtl/slot_divider.sv
      end else if (busy) begin
        if (difference[DIVISOR_WIDTH]) begin
          remainder <= partial[DIVISOR_WIDTH-1:0];
+diff -ruN a/rtl/uci_demux.sv b/rtl/uci_demux.sv
+--- a/rtl/uci_demux.sv
++++ b/rtl/uci_demux.sv
+@@ -139,6 +139,7 @@
+   logic [1:0]          entry_valid;
+   logic [1:0]          entry_cut;
+   slot_params_t [1:0]  entry_params;
++  reserved_t [1:0]     entry_reserved;
+   logic                write_entry;
+   logic                writing;
+   logic [1:0]          entry_release;
+@@ -161,6 +162,7 @@
+     .entry_valid   (entry_valid),
+     .entry_cut     (entry_cut),
+     .entry_params  (entry_params),
++    .entry_reserved (entry_reserved),
+     .write_entry   (write_entry),
+     .writing       (writing),
+     .entry_release (entry_release)
+@@ -282,6 +284,7 @@
+     .entry_valid       (entry_valid),
+     .entry_cut         (entry_cut),
+     .entry_params      (entry_params),
++    .entry_reserved    (entry_reserved),
+     .write_entry       (write_entry),
+     .writing           (writing),
+     .slot_begin        (slot_begin),
 diff -ruN a/rtl/uci_pkg.sv b/rtl/uci_pkg.sv
 --- a/rtl/uci_pkg.sv
 +++ b/rtl/uci_pkg.sv
@@ -516,15 +561,7 @@ diff -ruN a/rtl/uci_pkg.sv b/rtl/uci_pkg.sv
    typedef struct packed {
      logic              present;
      logic              two_segments;
-@@ -94,6 +106,7 @@
-   } uci_field_t;
- 
-   typedef struct packed {
-+    reserved_t         reserved;
-     logic [3:0]        qm;
-     logic [9:0]        subcarriers;
-     logic [13:0]       dmrs_mask;
-@@ -209,13 +222,16 @@
+@@ -209,13 +221,16 @@
    // an inner exclusion first, in the same form, for CSI part 2 beside both
    // HARQ-ACK and CSI part 1. MAP_ZERO keeps the index as the subcarrier and
    // zeroes the RE when it is one of reach REs every divisor-th from 0, those
