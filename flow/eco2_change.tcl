@@ -240,9 +240,14 @@ proc eco2_drop {inst} {
         }
     }
     set source [[$inst findITerm SI] getNet]
+    # a hold buffer on the scan link keeps its DoNotTouch once moved over
     foreach iterm $scan_loads {
+        set load [$iterm getInst]
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
         $iterm disconnect
-        eco2_connect [$iterm getInst] [[$iterm getMTerm] getName] $source
+        eco2_connect $load [[$iterm getMTerm] getName] $source
+        $load setDoNotTouch $kept
     }
     if {$output ne "NULL"} {
         foreach bterm [$output getBTerms] {
