@@ -118,7 +118,16 @@ if {[llength $added_cells] || [llength $removed_cells]} {
     report_worst_slack -max
     report_worst_slack -min
     global_route -start_incremental
+
+    # Pins under case analysis carry no transition in the timer, so the scan
+    # enable nets that new registers join are repaired with it lifted
+    unset_case_analysis [get_ports $static_ports]
+    estimate_parasitics -global_routing
     repair_design
+    read_constraints $flow_mode
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+
     repair_timing -setup -setup_margin $setup_margin
     # The first pass stops early where new cones start far short of the
     # period, so a second one goes on from its result
