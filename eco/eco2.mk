@@ -353,7 +353,7 @@ define eco2_report
 	      -log $(2)/report_$${mode}_$$corner.txt flow/eco2_report.tcl > /dev/null || exit 1; \
 	  done; \
 	done
-	grep -h "^corner\|^worst slack\|^path\|^hold group\|^bounded\|^hold end" \
+	grep -h "^corner\|^worst slack\|^path\|^hold group\|^bounded\|^hold end\|^transition" \
 	  $(2)/report_*_SS.txt $(2)/report_*_FF.txt
 endef
 

@@ -58,3 +58,14 @@ foreach end [hold_ends "" $eco_hold_margin] {
               [expr {$touched ? "touched" : "released"}] $start $pin]
 }
 puts "hold ends under $eco_hold_margin ps at $flow_corner: $released on released paths"
+
+# ============================================================================
+# Transitions
+# ============================================================================
+
+# Pins under case analysis carry no transition in the timer, so the scan
+# enable and clock select nets are reported with it lifted
+unset_case_analysis [get_ports $static_ports]
+puts ""
+report_check_types -max_slew -max_capacitance -violators
+puts [format "transition slack %s %.1f ps" $flow_corner [sta::time_sta_ui [sta::max_slew_check_slack]]]
