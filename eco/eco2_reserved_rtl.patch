@@ -68,7 +68,40 @@ diff -ruN a/rtl/field_uci_map.sv b/rtl/field_uci_map.sv
               first_bit: from.first_bit, tiny: from.tiny, zero: from.zero, last: from.last};
    endfunction
  
-@@ -168,6 +173,7 @@
+@@ -102,6 +107,32 @@
+   end
+ 
+   // --------------------------------------------------------------------------
++  // Slot constants
++  // --------------------------------------------------------------------------
++  // Copies of the walker's slot, taken beside the index stage. The walker
++  // moves to another slot only once the polar unit has taken every RE of the
++  // last field, so the copies are settled before a group reaches them, and
++  // the slot select stays off the multiplier paths.
++  logic [9:0] region_step;
++  logic [9:0] region_count;
++  logic [9:0] part1_recip;
++  reserved_t  slot_reserved;
++
++  always_ff @(posedge stage_clk) begin
++    if (!rst_n) begin
++      region_step <= 10'd0;
++      region_count <= 10'd0;
++      part1_recip <= 10'd0;
++      slot_reserved <= '0;
++    end else begin
++      region_step <= params.ack_region.step;
++      region_count <= params.ack_region.count;
++      part1_recip <= params.csi1.recip;
++      slot_reserved <= reserved;
++    end
++  end
++
++  // --------------------------------------------------------------------------
+   // Inner exclusion
+   // --------------------------------------------------------------------------
+   // The same quotient and skip as the outer exclusion below, on the first
+@@ -168,6 +199,7 @@
    logic [9:0]  r_index;
    logic [9:0]  r_quotient;
    logic [1:0]  r_mode;
@@ -76,7 +109,7 @@ diff -ruN a/rtl/field_uci_map.sv b/rtl/field_uci_map.sv
    logic [9:0]  r_reach;
    logic [10:0] q_left;
  
-@@ -179,16 +185,126 @@
+@@ -179,16 +211,124 @@
        r_index <= 10'd0;
        r_quotient <= 10'd0;
        r_mode <= MAP_PLAIN;
@@ -101,9 +134,7 @@ diff -ruN a/rtl/field_uci_map.sv b/rtl/field_uci_map.sv
 +  // is floor(((i + 1) dc - 1) / D). The slot's reciprocal gives it or one
 +  // less, and Y = (dc - 1)(i - j dr) + i - j for the estimate j tells which
 +  // and whether i is that reserved RE. Past the last CSI part 1 RE the inner
-+  // exclusion alone places the RE. These stages run beside it. They read the
-+  // walker's slot, which moves on only once the polar unit has taken every RE
-+  // of the last field, so never while a group is here.
++  // exclusion alone places the RE. These stages run beside it.
 +  logic [9:0] p_number;
 +  logic       p_past;
 +  logic       p_reserved;
@@ -114,8 +145,8 @@ diff -ruN a/rtl/field_uci_map.sv b/rtl/field_uci_map.sv
 +      p_past <= 1'b0;
 +      p_reserved <= 1'b0;
 +    end else begin
-+      p_number <= 10'((20'(e_index) * 20'(reserved.recip) + 20'(reserved.recip)) >> 10);
-+      p_past <= (e_index >= reserved.past);
++      p_number <= 10'((20'(e_index) * 20'(slot_reserved.recip) + 20'(slot_reserved.recip)) >> 10);
++      p_past <= (e_index >= slot_reserved.past);
 +      p_reserved <= e_group.reserved;
 +    end
 +  end
@@ -135,7 +166,7 @@ diff -ruN a/rtl/field_uci_map.sv b/rtl/field_uci_map.sv
 +      q_reserved <= 1'b0;
 +    end else begin
 +      logic [9:0] start;
-+      start = 10'(p_number * params.ack_region.step);
++      start = 10'(p_number * region_step);
 +      q_number <= p_number;
 +      q_start <= start;
 +      q_offset <= $signed(11'(p_index) - 11'(start));
@@ -179,15 +210,15 @@ diff -ruN a/rtl/field_uci_map.sv b/rtl/field_uci_map.sv
 +  logic [1:0][9:0] r_rest;
 +
 +  assign r_above = ($signed({r_balance[17], r_balance}) + $signed({9'd0, r_divisor}))
-+                   >= $signed({2'd0, reserved.spacing});
-+  assign r_on    = r_above ? (r_balance <= $signed({1'b0, reserved.spacing})) : (r_balance <= 18'sd0);
++                   >= $signed({2'd0, slot_reserved.spacing});
++  assign r_on    = r_above ? (r_balance <= $signed({1'b0, slot_reserved.spacing})) : (r_balance <= 18'sd0);
 +
 +  always_comb begin
 +    for (int n = 0; n < 2; n++) begin
 +      logic [10:0] number;
 +      number = 11'(r_number) + 11'(n);
-+      r_inside[n] = (number < 11'(params.ack_region.count));
-+      r_ahead[n] = r_inside[n] ? 10'(number + 11'd1) : params.ack_region.count;
++      r_inside[n] = (number < 11'(region_count));
++      r_ahead[n] = r_inside[n] ? 10'(number + 11'd1) : region_count;
 +      r_rest[n] = r_index - r_ahead[n];
 +    end
 +  end
@@ -203,13 +234,13 @@ diff -ruN a/rtl/field_uci_map.sv b/rtl/field_uci_map.sv
    outer_t     s_group;
    logic [9:0] s_index;
  
-@@ -205,6 +321,19 @@
+@@ -205,6 +345,19 @@
        endcase
        s_group <= r_group;
        s_index <= r_index + skipped;
 +      if (r_reserved && !r_past) begin
 +        if (r_on && r_inside[r_above]) begin
-+          s_index <= r_above ? (r_start + params.ack_region.step) : r_start;
++          s_index <= r_above ? (r_start + region_step) : r_start;
 +        end else begin
 +          s_index <= r_rest[r_above];
 +          s_group.reduced <= 1'b1;
@@ -217,13 +248,13 @@ diff -ruN a/rtl/field_uci_map.sv b/rtl/field_uci_map.sv
 +          s_group.step <= r_ahead[r_above];
 +          s_group.divisor <= r_divisor;
 +          s_group.reach <= r_reach;
-+          s_group.recip <= params.csi1.recip;
++          s_group.recip <= part1_recip;
 +        end
 +      end
      end
    end
  
-@@ -274,6 +403,10 @@
+@@ -274,6 +427,10 @@
      end else begin
        h_group <= g_group;
        h_index <= g_index;
