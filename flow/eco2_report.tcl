@@ -68,4 +68,4 @@ puts "hold ends under $eco_hold_margin ps at $flow_corner: $released on released
 unset_case_analysis [get_ports $static_ports]
 puts ""
 report_check_types -max_slew -max_capacitance -violators
-puts [format "transition slack %s %.1f ps" $flow_corner [sta::time_sta_ui [sta::max_slew_check_slack]]]
+puts [format "transition slack %s %.1f ps" $flow_corner [sta::max_slew_check_slack]]
