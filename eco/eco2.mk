@@ -12,7 +12,7 @@ ECO2_SRC      := $(ECO2_DIR)/src
 ECO2_DESIGN   := $(ECO2_DIR)/design.json
 ECO2_PATCHES  := eco/eco1_rtl.patch eco/eco1_bench.patch eco/eco2_rtl.patch eco/eco2_bench.patch \
                  eco/eco2_repair_rtl.patch eco/eco2_repair_bench.patch eco/eco2_mapping_rtl.patch \
-                 eco/eco2_mapping_bench.patch eco/eco2_reserved_rtl.patch
+                 eco/eco2_mapping_bench.patch eco/eco2_reserved_rtl.patch eco/eco2_reserved_bench.patch
 ECO2_SIGNOFF  := signoff/$(TOP)_eco2.toml
 
 # Runs of the slot, framing and reset repairs, each failing on the RTL

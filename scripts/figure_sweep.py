@@ -341,28 +341,27 @@ def column_segments(segment):
     return sum(ceil_div(height, 16) for height in column_heights(segment))
 
 
-def slow_symbols(layout):
-    """Symbols where CSI part 2 sits beside reserved REs and CSI part 1."""
+def shared_symbols(layout):
+    """Symbols where CSI part 2 sits beside REs reserved for a 1-2 bit HARQ-ACK."""
     cfg = layout.cfg
-    slow = []
+    shared = []
     for l in range(SYMBOLS):
         owners = layout.owner[l]
         csi2 = any(owners[k] == OWNER_CSI2 or layout.under[l][k] == OWNER_CSI2 for k in range(len(owners)))
-        csi1 = OWNER_CSI1 in owners
         reserved = cfg["o_ack"] <= 2 and any(layout.reserved[l])
-        slow.append(csi2 and csi1 and reserved)
-    return slow
+        shared.append(csi2 and reserved)
+    return shared
 
 
-def slow_cycles(layout, segment, slow):
-    """W_slow of a CSI part 2 segment: scanner passes, seeks and emits."""
+def shared_cycles(layout, segment, shared):
+    """W_reserved of a CSI part 2 segment: m + 2 for each request that reads m REs there."""
     if segment["field"] != FIELD_CSI2:
         return 0
     qm = layout.cfg["qm"]
     requests = []
     if segment["t"] == 0:
         for first in range(0, segment["e"], 16):
-            requests.append((first, min(16, segment["e"] - first), 0))
+            requests.append((first, min(16, segment["e"] - first)))
     else:
         heights = column_heights(segment)
         band = 0
@@ -370,23 +369,20 @@ def slow_cycles(layout, segment, slow):
             column_start = 0
             for height in heights:
                 if height > 16 * band:
-                    requests.append((column_start + 16 * band, min(16, height - 16 * band), band))
+                    requests.append((column_start + 16 * band, min(16, height - 16 * band)))
                 column_start += height
             band += 1
-    crossed = set()
     total = 0
-    for first, count, band in requests:
+    for first, count in requests:
         res = 0
         low = (segment["offset"] + first) // qm
         high = (segment["offset"] + first + count - 1) // qm
         for re_index in range(low, high + 1):
-            l = layout.field_res[FIELD_CSI2][re_index]
-            if slow[l]:
+            if shared[layout.field_res[FIELD_CSI2][re_index]]:
                 res += 1
-                crossed.add((band, l))
         if res:
-            total += 2 * res + 2
-    return total + len(crossed) * (6 * layout.cfg["prbs"] + 1)
+            total += res + 2
+    return total
 
 
 def block_lengths(cfg, layout):
@@ -397,7 +393,7 @@ def block_lengths(cfg, layout):
             for r in range(blocks)]
 
 
-def admission(cfg, layout, found, slow):
+def admission(cfg, layout, found, shared):
     """Admission rule of the slot figure, maximum slots and others apart."""
     qm = cfg["qm"]
     beats = ceil_div(12 * cfg["prbs"] * qm, 16)
@@ -412,7 +408,7 @@ def admission(cfg, layout, found, slow):
             factor = RE_GROUPS[qm] + 1
         else:
             factor = POLAR_FACTOR[qm]
-        cost = factor * column_segments(segment) + 40 + slow_cycles(layout, segment, slow)
+        cost = factor * column_segments(segment) + 40 + shared_cycles(layout, segment, shared)
         last = layout.field_res[segment["field"]][(segment["offset"] + segment["e"] - 1) // qm]
         before = sum(1 for l in range(last) if not is_dmrs(cfg, l))
         timed.append((1.125 * (2 + (before + 1) * beats) + wait, cost, segment["n"]))
@@ -440,16 +436,16 @@ def describe(cfg):
     """Layout columns of one configuration."""
     layout = legal(cfg)
     found = segments(cfg)
-    slow = slow_symbols(layout)
+    shared = shared_symbols(layout)
     last = -1
     for l in range(SYMBOLS):
         if any(owner >= OWNER_ACK for owner in layout.owner[l]):
             last = l
-    csi2_slow = any(slow_cycles(layout, segment, slow) > 0 for segment in found)
+    csi2_shared = any(shared_cycles(layout, segment, shared) > 0 for segment in found)
     row = {"uci_llrs": cfg["g_ack"] + cfg["g_csi1"] + cfg["g_csi2"], "segments": len(found),
-           "last_uci_symbol": last, "slow_mapping": "yes" if csi2_slow else "no",
+           "last_uci_symbol": last, "reserved_share": "yes" if csi2_shared else "no",
            "maximum_slot": "yes" if is_maximum(cfg) else "no"}
-    row.update(admission(cfg, layout, found, slow))
+    row.update(admission(cfg, layout, found, shared))
     return row
 
 
@@ -660,7 +656,7 @@ def sweep(jobs, source, workers):
 # ============================================================================
 
 COLUMNS = (["index", "origin"] + FIELDS + ["bench_seed", "uci_llrs", "segments", "last_uci_symbol",
-           "slow_mapping", "maximum_slot"] + ["slot_%d" % number for number in range(SLOTS)]
+           "reserved_share", "maximum_slot"] + ["slot_%d" % number for number in range(SLOTS)]
            + ["figure", "reported_figure", "bench", "meets_4600", "rule_admits", "rule_s",
               "rule_d", "rule_w", "rule_tail", "note", "log"])
 RUN_COLUMNS = ["slot_%d" % number for number in range(SLOTS)] + ["figure", "reported_figure", "bench", "note", "log"]
