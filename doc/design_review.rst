@@ -461,18 +461,22 @@ and status.
        scanner, which the triangle walk does at nearly every column: CSI part
        2 took about 5,030 cycles and the slot about 5,900.
      - high
-     - CSI part 2 beside both the HARQ-ACK region and CSI part 1 is mapped
-       by arithmetic, one RE a group (Specification section 2.3). Only CSI
-       part 2 beside REs reserved for a HARQ-ACK of at most 2 bits and CSI
-       part 1 is still scanned, once per band of 16 triangle rows.
+     - CSI part 2 is mapped by arithmetic, one RE a group, beside both the
+       HARQ-ACK region and CSI part 1 and beside both REs reserved for a
+       HARQ-ACK of at most 2 bits and CSI part 1 (Specification section
+       2.3). No symbol is scanned.
      - Run shared_symbol_cycles: four such slots back to back, each within
        4,600 cycles, each segment within its bound, no input stall. Runs
        slot_figure of slow_shared and of the pair slow_pair_first and
-       slow_pair_second, held to 4,600 (``make eco2-bench-unmapped``).
-     - Passes with ECO 2's mapping patches (slot figures 4,163 and 4,274).
-       shared_symbol_cycles fails before the repair of release 1.2 with 9
-       errors (5,912 to 7,426 cycles), and the slot_figure runs fail on the
-       RTL of release 1.2 (6,713 and 6,696 cycles).
+       slow_pair_second (``make eco2-bench-unmapped``), and of
+       reserved_spread_no_ack_qm4 and reserved_step_one_qm2 (``make
+       eco2-bench-unreserved``), each held to 4,600.
+     - Passes with ECO 2's mapping and reserved patches (slot figures
+       4,163, 4,274, 3,715 and 4,360). shared_symbol_cycles fails before
+       the repair of release 1.2 with 9 errors (5,912 to 7,426 cycles), the
+       first two slot_figure runs fail on the RTL of release 1.2 (6,713 and
+       6,696 cycles) and the last two without the reserved patch (6,535 and
+       5,340).
    * - DR-34
      - A slot cut by a beat 0 after its data walk had left the entry (QPSK,
        1 PRB, every data RE in symbol 3), or after its last LDPC beat had

@@ -756,43 +756,45 @@ Cells added by the ECO               193                 5,257
 ----------------------------------------------------------------------------
 
 The layout that the current commit builds adds to release 1.2 the mapping
-patches of ECO 2. They change no port, timing budget or function at the
-ports. CSI part 2 in a symbol that also holds the HARQ-ACK region and CSI
-part 1, or REs of a 1 or 2-bit HARQ-ACK and no CSI part 1, is mapped by
-arithmetic (section 2.3 of the Pipsissewa-UCIDM Specification), so such
-slots leave sooner: slots whose CSI part 2 shares symbol 1 with HARQ-ACK and
-CSI part 1 leave within 4,163 cycles back to back, against 6,713 in release
-1.2. The UCI walker answers a polar request four cycles later, which moves
-only the cycles in which polar beats leave. Decoders need no change.
+and reserved patches of ECO 2. They change no port, timing budget or
+function at the ports. CSI part 2 is mapped by arithmetic in every symbol
+layout, including a symbol that also holds the HARQ-ACK region and CSI part
+1, one with REs of a 1 or 2-bit HARQ-ACK and no CSI part 1, and the last
+symbol with REs reserved for such a HARQ-ACK when it also holds CSI part 1
+(section 2.3 of the Pipsissewa-UCIDM Specification), so such slots leave
+sooner: slots whose CSI part 2 shares symbol 1 with HARQ-ACK and CSI part 1
+leave within 4,163 cycles back to back, against 6,713 in release 1.2. The
+UCI walker answers a polar request four cycles later, which moves only the
+cycles in which polar beats leave. Decoders need no change.
 
 The ports, pins, pin order, outline, power grid and the reserved M7 tracks
 are those of release 1.1, as the sign-off command's frozen check confirms
-(run ``eco2_e20``). The ECO added 7,841 cells and removed 4,582 released
-cells, moved and resized none, and 728 registers were added to CLK_CORE and
+(run ``eco2_e30``). The ECO added 11,266 cells and removed 4,658 released
+cells, moved and resized none, and 995 registers were added to CLK_CORE and
 stitched into its scan chains, while 15 were dropped. The 32 chains hold
-26,679 scan flops, and the longest holds 1,364. The new registers hang on
-59 copies of CLK_CORE tree buffers, so the tree's insertion delay is that of
-release 1.2 (309.9 ps at SS, 212.7 ps at FF), and its skew outside the
-planned offsets is 45.5 ps at SS and 35.2 ps at FF.
+27,013 scan flops, and the longest holds 1,427. The new registers hang on
+84 copies of CLK_CORE tree buffers, so the tree's insertion delay is that of
+release 1.2 (310.0 ps at SS, 212.6 ps at FF), and its skew outside the
+planned offsets is 51.2 ps at SS and 39.2 ps at FF.
 
 The hand-off views must be taken again from the current database (``make
-eco2-views``). Against release 1.2 the abstract has 7,759 M7 obstructions
+eco2-views``). Against release 1.2 the abstract has 7,882 M7 obstructions
 instead of 9,304, and ``make eco2-views-check`` passes on the views of the
-build of run ``eco2_e20``: 1,992 arcs per corner, worst difference 0.7 ps.
+build of run ``eco2_e30``: 1,992 arcs per corner, worst difference 0.8 ps.
 
 The figures below are the flow's extraction of the release-1.2 layout and
-of the current one (``make eco2-report``, run ``eco2_l19``).
+of the current one (``make eco2-report``, run ``eco2_l28``).
 
 ===================================  ==================  ==================
 Figure                               Release 1.2         Current layout
 ===================================  ==================  ==================
-Setup slack, func, SS, CLK_CORE      +0.2 ps             +14.3 ps
+Setup slack, func, SS, CLK_CORE      +0.2 ps             +1.7 ps
 Hold slack, func, FF                 +9.0 ps             +6.8 ps
-Hold slack, scan_shift, FF           +8.2 ps             +6.5 ps
-Reset to valid, bounded, SS          +41.49 ps           +41.48 ps
-``rst_dec_n`` to ldpc_valid, SS      +48.30 ps           +48.38 ps
-``rst_core_n`` to polar_valid, SS    +62.73 ps           +64.38 ps
-``rst_dmp_n`` to dmp_ready, SS       +144.41 ps          +144.80 ps
-Cells added by the ECO               5,257               7,841
+Hold slack, scan_shift, FF           +8.2 ps             +1.3 ps
+Reset to valid, bounded, SS          +41.49 ps           +41.49 ps
+``rst_dec_n`` to ldpc_valid, SS      +48.30 ps           +48.40 ps
+``rst_core_n`` to polar_valid, SS    +62.73 ps           +64.34 ps
+``rst_dmp_n`` to dmp_ready, SS       +144.41 ps          +143.69 ps
+Cells added by the ECO               5,257               11,266
 ===================================  ==================  ==================
 

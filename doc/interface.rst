@@ -472,7 +472,7 @@ always ready and the demapper offering a beat every cycle, it is at most
 Specification and for the slots that the rule of section 5.2 of that
 document admits from their configuration. Other legal slots leave later, and
 slots of that kind sent back to back hold the input back. No bound on their
-figure is known, and the worst measured is 13,764 cycles. The east ports
+figure is known, and the worst measured is 13,552 cycles. The east ports
 carry up to one beat per ``clk_dec`` cycle each, so an LDPC beat takes 1.106
 CLK_CORE cycles.
 

@@ -156,11 +156,21 @@ field's own step is 1, and one RE otherwise. CSI part 2 skips CSI part 1 and
 then the HARQ-ACK region in a symbol that holds both, one RE a group. In a symbol with REs of a 1 or 2-bit HARQ-ACK and no CSI part 1, the
 index of a CSI part 2 RE is its subcarrier, and the same stages find whether
 the HARQ-ACK overwrites it, one RE a group unless the HARQ-ACK takes every
-RE of the symbol. One case has no such form: CSI part 2 in a symbol that
-holds both REs reserved for a HARQ-ACK of at most 2 bits and CSI part 1.
-There the walker finds each RE with a scanner that classifies two
-subcarriers a cycle and passes the symbol once per band of 16 triangle rows
-(the slow mapping, section 5.2).
+RE of the symbol.
+
+The last symbol with REs reserved for a HARQ-ACK of at most 2 bits can also
+hold CSI part 1, which skips the reserved REs, and CSI part 2, which does
+not. With the reserved REs every dr-th subcarrier there and CSI part 1 every
+dc-th of the other REs, the reserved RE j has index floor(j x D / dc) among
+the REs left to CSI part 2, where D = dr x (dc - 1) + 1, up to the last CSI
+part 1 RE. Three stages beside the inner exclusion find the last reserved RE
+at or before an RE's index from a reciprocal of D, which the slot
+configuration derives with the other reciprocals. The RE is either that
+reserved RE or lies among the REs that are not reserved, where the outer
+stages skip CSI part 1. Past the last CSI part 1 RE, the index plus the
+number of CSI part 1 REs is the subcarrier. The same stages then find
+whether the HARQ-ACK overwrites the RE, one RE a group. No symbol layout is
+searched RE by RE.
 
 Both walkers share ``FETCH_WIDTH`` reads per cycle to distinct banks, and the
 data walker is served first. Neither reads the bank that
@@ -397,7 +407,7 @@ ready. The specification's limit is 4,600. The testbench measures it in its
 sustained run and prints ``FIGURE slot_cycles N``. The limit is met by the
 workload kinds and by the slots that the rule of section 5.2 admits, and
 missed by other legal slots, which leave later. No bound on their figure is
-known, and the worst measured is 13,764 cycles (section 5.2).
+known, and the worst measured is 13,552 cycles (section 5.2).
 
 4.2  Derived sizes and margins
 ==============================
@@ -442,7 +452,7 @@ waits for that whole symbol, so from the segment's last LLR the bound grows by
 ::
 
    (g + 1) x R + ceil((g x L_spread + (s - g) x L_one) / 16)
-     + 5 x ceil(T / 16) x S + W_slow + 5 x N / 16 + 150 + H_next
+     + 5 x ceil(T / 16) x S + 5 x N / 16 + 150 + H_next
 
 The terms are given in the table below.
 
@@ -460,19 +470,13 @@ L_spread        LLRs of the segment in symbols where its RE step is above 1
 L_one, s        LLRs in symbols where it is mapped one RE a group (section
                 2.3), with s = ceil(16 / Qm) + 1 groups per request: around a
                 spread HARQ-ACK region or CSI part 1, and for CSI part 2 beside
-                both the HARQ-ACK region and CSI part 1, or beside REs of a 1
-                or 2-bit HARQ-ACK that do not fill the symbol
+                both the HARQ-ACK region and CSI part 1, beside REs of a 1
+                or 2-bit HARQ-ACK that do not fill the symbol, or beside both
+                REs reserved for such a HARQ-ACK and CSI part 1
 S               Symbols that hold the segment; each band of 16 triangle rows
                 looks up each symbol once
 N               Mother code length; its drain rows give way to the next
                 segment's steps
-W_slow          Slow mapping of a CSI part 2 segment (section 2.3), in a
-                symbol that holds REs reserved for a HARQ-ACK of at most 2 bits and
-                CSI part 1: P x (6 x PRBs + 1) plus 2 x m + 2 for each request
-                that reads m REs in such a symbol, where P counts the pairs of
-                band and slow symbol that the requests read, at most
-                ceil(T / 16) per symbol. The scanner passes the symbol once
-                per band, two subcarriers a cycle.
 150             Field pick and rank table, row settle, polar start, walker
                 latency, step tail and output crossing
 H_next          When the next segment is a field without the triangle, the
@@ -481,13 +485,14 @@ H_next          When the next segment is a field without the triangle, the
 ==============  ==============================================================
 
 For E = 8,192, N = 1,024 and T = 128 at 256QAM in two symbols the bound is
-1,702 cycles. Of 37,364 segments held to it in run ``eco2_f18`` (section
-5.2), 400 of them on the slow mapping, one exceeded it: the 1-bit HARQ-ACK
-of a QPSK slot on 4,940 reserved LLRs (50 PRBs, DMRS on symbols 3, 9 and
-12, CSI part 1 3 bits on 730), which leaves 295 to 325 cycles after its
-symbol against a bound of 255, on the RTL of release 1.2 as well. The
-closest of the others came to 0.96 of its bound (256QAM, a 1-bit HARQ-ACK
-on 23,968 LLRs), and the closest on the slow mapping to 0.84. A segment
+1,702 cycles. Of 37,646 segments held to it in run ``eco2_f29`` (section
+5.2), 484 of them beside REs reserved for a 1 or 2-bit HARQ-ACK and CSI
+part 1, one exceeded it: the 1-bit HARQ-ACK of a QPSK slot on 4,940
+reserved LLRs (50 PRBs, DMRS on symbols 3, 9 and 12, CSI part 1 3 bits on
+730), which leaves 295 to 325 cycles after its symbol against a bound of
+255, on the RTL of release 1.2 as well. The closest of the others came to
+0.96 of its bound, and the closest beside the reserved REs and CSI part 1
+to 0.74. A segment
 whose last LLR arrives late in the slot therefore cannot meet the slot
 figure, whatever the fetch width.
 
@@ -618,8 +623,9 @@ c               for each segment: k x R + 40 for a polar segment, with R as
                 in section 4.2 and k = 1.3, 2.3, 2.2 and 3.3 at 256QAM,
                 64QAM, 16QAM and QPSK; (g + 1) x R + 40 for a segment without
                 the triangle (Reed-Muller, 1 or 2-bit HARQ-ACK), with g as in
-                section 4.2; plus W_slow of section 4.2 for a CSI part 2
-                segment that reads a symbol on the slow mapping
+                section 4.2; plus, for a CSI part 2 segment, m + 2 for each
+                request that reads m REs in symbols with REs reserved for a
+                1 or 2-bit HARQ-ACK
 r               1.125 x (2 + (n + 1) x B) for each segment, where n data
                 symbols come before the one holding its last LLR
 W               sum of c over the segments
@@ -633,25 +639,25 @@ DMRS symbols) meets 4,600 back to back when W is at most S and the tail is
 at most 4,450. Any other slot meets it when D and W are at most S and the
 tail is at most 4,500, or when 3.2 x max(D, W) is at most 4,600.
 
-A symbol is on the slow mapping when it holds CSI part 2, REs reserved for a
-HARQ-ACK of at most 2 bits and CSI part 1 (section 2.3). There the UCI walker
-finds each RE by scanning the symbol once per band of 16 triangle rows, which
-the term W_slow in c accounts for.
+The last term of c covers the symbols where CSI part 2 is mapped one RE a
+group beside the REs reserved for a 1 or 2-bit HARQ-ACK (section 2.3).
 
 The rule is fitted to measured slots and is sufficient, not exact. Run
-``eco2_f18`` (``scripts/figure_sweep.py`` with seeds 1 to 4) drew 2,900
+``eco2_f29`` (``scripts/figure_sweep.py`` with seeds 1 to 4) drew 2,900
 legal configurations at random, half of them maximum slots with loads near
 the limits, and ran each with 21 directed runs as four slots back to back.
 Its counts are given below. The limits of 4,450 and 4,500 were set on seeds
-1 to 3, and seed 4 held them.
+1 to 3 of an earlier run of the same draw, and seed 4 held them. The term
+for the reserved REs was chosen on all four seeds, so no seed is held out
+for it.
 
 ==================  ======  =============  ========  ===================  ==================
 Slots               Runs    Met 4,600      Admitted  Admitted and missed  Largest admitted
 ==================  ======  =============  ========  ===================  ==================
-Maximum slots       1,461   1,286          1,160     none                 4,584 cycles
-Other slots         1,460   964            624       none                 4,401 cycles
-With a symbol on    132     62             33        none                 part of the rows
-the slow mapping                                                          above
+Maximum slots       1,461   1,297          1,149     none                 4,443 cycles
+Other slots         1,460   982            615       none                 4,401 cycles
+CSI part 2 beside   291     204            100       none                 part of the rows
+reserved REs                                                              above
 ==================  ======  =============  ========  ===================  ==================
 
 The load of UCI LLRs alone does not decide. For a maximum slot whose last
@@ -660,22 +666,17 @@ the figure, because the figure follows the symbols in which the segments
 end and the cost of each.
 
 No bound on the slot figure of every legal slot is known. The worst figures
-measured back to back are given below, from run ``eco2_f18`` and, with eight
+measured back to back are given below, from run ``eco2_f29`` and, with eight
 slots, from the same run of the testbench on the first two.
 
 ============================================  ========  ========================
 Slot                                          Figure    Slower path
 ============================================  ========  ========================
-16QAM, 51 PRBs, DMRS on symbols 3, 5, 10      13,764    polar, slow mapping
-and 11, C 1, HARQ-ACK 1 bit on 3,060 with
-4,224 reserved, CSI part 1 545 bits on
-10,368, CSI part 2 12 bits on 7,004
 64QAM, 51 PRBs, DMRS on symbol 2, C 1, each   13,552    polar, 6 segments
 field 400 bits on 15,900
-Maximum slot, DMRS on 2 and 6, C 7, HARQ-ACK  11,702    polar, slow mapping
-1 bit on 800 with 9,344 reserved, CSI part 1
-10 bits on 10,888, CSI part 2 786 bits on
-16,384
+64QAM, 39 PRBs, DMRS on symbols 1, 5 and 8,   11,545    polar, HARQ-ACK on
+C 2, HARQ-ACK 2 bits on 20,460 with 24,366              reserved REs
+reserved
 QPSK, 51 PRBs, DMRS on 2 and 11, C 2, data    10,212    data walker
 only
 ============================================  ========  ========================
@@ -686,7 +687,7 @@ answers every request in one cycle and does not wait for the whole symbol.
 The testbench gives 5,160 to 5,203 for one such slot between typical slots,
 and 5,277 to 5,950 for such slots back to back. The figures of this section
 come from run slot_figure of the testbench on the RTL of ECO 2 with its
-mapping patches. ``make eco2-slot-figure`` repeats the named cases, and
+mapping and reserved patches. ``make eco2-slot-figure`` repeats the named cases, and
 ``scripts/figure_sweep.py`` the counts.
 
 5.3  What the model leaves out
@@ -723,7 +724,7 @@ The input never stalls in that run. The LDPC port sets the figure of the
 typical and late kinds, which come within a few cycles of the model. The
 polar port sets that of the heaviest kind, which is 214 cycles later than the
 model, whose polar path has no request latency. The figures are those of the
-RTL of ECO 2 with its mapping patches, whose four added mapping stages make
+RTL of ECO 2 with its mapping and reserved patches, whose four added mapping stages make
 the heaviest kind 32 cycles later than in release 1.2. At width 3 the same
 run gave 4,505 for the heaviest kind on the RTL of release 1.0.
 

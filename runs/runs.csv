@@ -56,3 +56,12 @@ eco2_l19,eco2.rst,eco,14.3,,6.5,140,0,,make eco2 with the mapping patches of com
 eco2_c21,eco2.rst,ci,,,,,,,make ci (.ci/run) from a clean clone of commit 0099f87 with an empty HOME: passed in 905 s; eco2 coverage 98.7% and 97.1%; mutants 93.3% and 95.0%; sustained slot figure 4483 cycles
 eco2_e20,eco2.rst,signoff,,,,,,,make eco2-signoff SIGNOFF_JOBS=4 from a clean clone of commit 0099f87 where the locked limits are found: release 1.0 and 1.1 rebuilt and checked by DEF hash; ECO DEF b9578291 as eco2_l19; lock size structure design frozen crossings equiv passed; stopped twice when the machine ran out of memory (08:43 and 09:25); no record written
 eco2_c22,eco2.rst,ci,,,,,,,make ci (.ci/run) from a clean clone of commit b73da29 with an empty HOME: passed in 713 s
+eco2_e23,eco2.rst,signoff,20.0,,6.9,,0,18822.6,make eco2-signoff SIGNOFF_JOBS=2 on the build of eco2_e20 at commit 048b4c4 with a 40 GB swap file: ECO DEF b9578291 as eco2_l19; SIGNOFF FAIL 28 checks passed; electrical failed (314 pins over the 0.32 ns slew limit; scan enable pins of new registers up to 0.424 ns); record left in the clone
+eco2_f24,eco2.rst,bench,,,,,,,scripts/figure_sweep.py seeds 1 to 4 as eco2_f18 on the RTL and bench of commit 338129a: 2920 of 2921 pass (reserved_qpsk_ack segment bound); no figure grew; 84 of 132 slots with the scanned symbol faster; rule without the scanner term admits 3 slots that miss
+eco2_l25,eco2.rst,eco,,,,,,,make eco2 at commit 338129a: 1804 endpoints changed and 60 registers dropped (reserved constants in the slot parameters shifted entry names); layout stopped at ODB-0370 on a scan link through a hold buffer
+eco2_l26,eco2.rst,eco,5.1,,6.9,,0,,make eco2 at commit 525dad6 (entry_reserved; hold buffer freed for the scan link move): 10796 cells added 4418 removed; scan enable slew not repaired (the sign-off check of eco2_e23 shows the same cause)
+eco2_l27,eco2.rst,eco,-16.3,,6.9,,0,,make eco2 at commit e6d3ad8 (scan enable nets repaired with case analysis lifted): transition slack +29 ps at SS; setup -16.3 ps at SS from u_uci.entry through the reserved step select into the map multiplier
+eco2_l28,eco2.rst,eco,1.7,,1.3,185,0,,make eco2 at commit 10845af (map copies of the slot constants): ECO DEF 03b717c3; 1042 endpoints changed 995 registers added 15 dropped; 11266 cells added 4658 removed none moved or resized; flow report setup SS +1.7 ps hold FF +6.8 ps func +1.3 ps scan_shift; transitions +29.1 ps SS; proved equal to the patched synthesis
+eco2_f29,eco2.rst,bench,,,,,,,scripts/figure_sweep.py seeds 1 to 4 on the RTL and bench of commit 69f9d1e: 2920 of 2921 pass (reserved_qpsk_ack segment bound); figures equal to eco2_f24; rule with m + 2 per request on reserved symbols admits 1149 of 1297 maximum and 615 of 982 other slots that met and none that missed; 37646 segments held; worst 13552 cycles
+eco2_e30,eco2.rst,signoff,8.1,,6.7,,0,19270.0,make eco2-signoff SIGNOFF_JOBS=3 on a clone of commit 2061dd3 where the locked limits are found with the build of eco2_l28 (ECO DEF 03b717c3): SIGNOFF PASS uci_demux_eco2 29 checks with --record (lock included); record of 15 figures written; own checks and views check pass
+eco2_c31,eco2.rst,ci,,,,,,,make ci (.ci/run) from a clean clone of commit 2061dd3 with an empty HOME: passed in 1044 s

@@ -30,17 +30,17 @@ uci_demux_eco1,synth_cells,98330
 uci_demux_eco1,timed_endpoints,109993
 uci_demux_eco1,wire_length_um,1.30702e+06
 uci_demux_eco2,bench_input_stall_cycles,0
-uci_demux_eco2,bench_slot_cycles,4451
-uci_demux_eco2,cell_area_um2,18428.7
+uci_demux_eco2,bench_slot_cycles,4483
+uci_demux_eco2,cell_area_um2,19270
 uci_demux_eco2,core_area_um2,84783.3
 uci_demux_eco2,die_area_um2,87369.7
-uci_demux_eco2,excepted_endpoints,1410
+uci_demux_eco2,excepted_endpoints,1412
 uci_demux_eco2,exceptions,19
-uci_demux_eco2,hold_slack_ns,0.00884
+uci_demux_eco2,hold_slack_ns,0.006666
 uci_demux_eco2,max_delays_ns,0.9
 uci_demux_eco2,period_ns,0.9042
-uci_demux_eco2,power_mw,184.818
-uci_demux_eco2,setup_slack_ns,0.013901
-uci_demux_eco2,synth_cells,95118
-uci_demux_eco2,timed_endpoints,110103
-uci_demux_eco2,wire_length_um,1.3964e+06
+uci_demux_eco2,power_mw,187.157
+uci_demux_eco2,setup_slack_ns,0.00809
+uci_demux_eco2,synth_cells,101790
+uci_demux_eco2,timed_endpoints,114178
+uci_demux_eco2,wire_length_um,1.35244e+06
