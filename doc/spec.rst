@@ -444,15 +444,18 @@ and is an estimate.
 
 With the polar decoder ready and the input at the full rate, the last beat of
 a segment leaves within the bound below, counted in CLK_CORE cycles from the
-later of two events: the write of the last beat of the symbol that holds the
-segment's last LLR, and the last beat of the segment before it. The walker
-waits for that whole symbol, so from the segment's last LLR the bound grows by
-1.125 cycles for each beat left in its symbol.
+latest of these events: the write of the last beat of the symbol that holds
+the segment's last LLR; the last beat of the segment before it; and, in the
+first slot after a cut slot, the last beat on ``ldpc_*`` of the slots ahead
+of it, because a cut slot leaves the walker only once the corner turn is
+empty (section 2.6). The walker waits for that whole symbol, so from the
+segment's last LLR the bound grows by 1.125 cycles for each beat left in its
+symbol.
 
 ::
 
    (g + 1) x R + ceil((g x L_spread + (s - g) x L_one) / 16)
-     + 5 x ceil(T / 16) x S + 5 x N / 16 + 150 + H_next
+     + 5 x B x S + 5 x N / 16 + 150 + H_next
 
 The terms are given in the table below.
 
@@ -466,15 +469,19 @@ R               Column segments requested, the sum over triangle columns of
                 16 or more, and hold 12 positions for N of 6 and 12
 g               RE groups per request: 1 at 256QAM, 2 at 64QAM and 16QAM, 3
                 at QPSK; the extra 1 is the accumulation step of a request
-L_spread        LLRs of the segment in symbols where its RE step is above 1
+L_spread        LLRs of the segment in symbols where its RE step is above 1;
+                for a 1 or 2-bit HARQ-ACK the step of its own REs among the
+                symbol's subcarriers, not that of the REs reserved for it
 L_one, s        LLRs in symbols where it is mapped one RE a group (section
                 2.3), with s = ceil(16 / Qm) + 1 groups per request: around a
                 spread HARQ-ACK region or CSI part 1, and for CSI part 2 beside
                 both the HARQ-ACK region and CSI part 1, beside REs of a 1
                 or 2-bit HARQ-ACK that do not fill the symbol, or beside both
                 REs reserved for such a HARQ-ACK and CSI part 1
-S               Symbols that hold the segment; each band of 16 triangle rows
-                looks up each symbol once
+B               Bands of 16 triangle rows, ceil(T / 16); 1 for a field
+                without the triangle
+S               Symbols that hold the segment; each band looks up each symbol
+                once
 N               Mother code length; its drain rows give way to the next
                 segment's steps
 150             Field pick and rank table, row settle, polar start, walker
@@ -485,16 +492,18 @@ H_next          When the next segment is a field without the triangle, the
 ==============  ==============================================================
 
 For E = 8,192, N = 1,024 and T = 128 at 256QAM in two symbols the bound is
-1,702 cycles. Of 37,646 segments held to it in run ``eco2_f29`` (section
-5.2), 484 of them beside REs reserved for a 1 or 2-bit HARQ-ACK and CSI
-part 1, one exceeded it: the 1-bit HARQ-ACK of a QPSK slot on 4,940
-reserved LLRs (50 PRBs, DMRS on symbols 3, 9 and 12, CSI part 1 3 bits on
-730), which leaves 295 to 325 cycles after its symbol against a bound of
-255, on the RTL of release 1.2 as well. The closest of the others came to
-0.96 of its bound, and the closest beside the reserved REs and CSI part 1
-to 0.74. A segment
-whose last LLR arrives late in the slot therefore cannot meet the slot
-figure, whatever the fetch width.
+1,702 cycles. For the 1-bit HARQ-ACK of a QPSK slot on 4,940 reserved LLRs
+(50 PRBs, DMRS on symbols 3, 9 and 12, C 1, CSI part 1 3 bits on 730),
+whose 400 LLRs lie on every third subcarrier of symbol 4, it is 331: 4 x 25
+for R, 75 for L_spread, 5 for one band in one symbol, under 1 for N = 2, and
+150. Run ``eco2_f29`` (section 5.2) measured 37,646 segments, 484 of them
+beside REs reserved for a 1 or 2-bit HARQ-ACK and CSI part 1, and none left
+after its bound. The closest is that HARQ-ACK, which leaves 295 to 325
+cycles after its symbol, 0.98 of its bound; of the others none came above
+0.96, and none beside the reserved REs and CSI part 1 above 0.74. The run's
+slots follow one another with no cut slot between them. A segment whose
+last LLR arrives late in the slot therefore cannot meet the slot figure,
+whatever the fetch width.
 
 4.3  Fetch width
 ================

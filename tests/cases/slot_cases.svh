@@ -196,7 +196,9 @@ function automatic void figure_cases(ref slot_case_t list[$]);
   list.push_back(slot_case("reserved_qm4",       make_cfg(4, 44, 14'h054f, 31'h0,  8,    2,  2948,  6260,  805,  3076, 196,  4856)));
   // six segments of 5,880 to 6,492 LLRs, 37,664 UCI LLRs
   list.push_back(slot_case("six_segments_limit", make_cfg(8, 51, 14'h000c, 31'h0,  3,  697, 12920,     0,  764, 12984, 389, 11760)));
-  // a 1-bit HARQ-ACK at QPSK on 4,940 reserved LLRs, above its segment bound
+  // a 1-bit HARQ-ACK at QPSK on 4,940 reserved LLRs, on every third subcarrier
+  // of symbol 4: the bench's segment check holds it to 255 cycles, where
+  // section 4.2 of the Specification gives 331
   list.push_back(slot_case("reserved_qpsk_ack",  make_cfg(2, 50, 14'h1208, 31'h0,  1,    1,   400,  4940,    3,   730,   0,     0)));
   reserved_symbol_cases(list);
 endfunction
