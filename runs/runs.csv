@@ -65,3 +65,5 @@ eco2_l28,eco2.rst,eco,1.7,,1.3,185,0,,make eco2 at commit 10845af (map copies of
 eco2_f29,eco2.rst,bench,,,,,,,scripts/figure_sweep.py seeds 1 to 4 on the RTL and bench of commit 69f9d1e: 2920 of 2921 pass (reserved_qpsk_ack segment bound); figures equal to eco2_f24; rule with m + 2 per request on reserved symbols admits 1149 of 1297 maximum and 615 of 982 other slots that met and none that missed; 37646 segments held; worst 13552 cycles
 eco2_e30,eco2.rst,signoff,8.1,,6.7,,0,19270.0,make eco2-signoff SIGNOFF_JOBS=3 on a clone of commit 2061dd3 where the locked limits are found with the build of eco2_l28 (ECO DEF 03b717c3): SIGNOFF PASS uci_demux_eco2 29 checks with --record (lock included); record of 15 figures written; own checks and views check pass
 eco2_c31,eco2.rst,ci,,,,,,,make ci (.ci/run) from a clean clone of commit 2061dd3 with an empty HOME: passed in 1044 s
+eco2_c32,eco2.rst,ci,,,,,,,make ci (.ci/run) from a clean clone of commit 9c06c32 with an empty HOME: passed in about 1030 s
+eco2_r33,eco2.rst,signoff,8.1,,6.7,,0,19270.0,make eco2-release SIGNOFF_JOBS=3 from a clean clone of commit 9c06c32 (record of eco2_e30) where the locked limits are found: release 1.0 and 1.1 rebuilt and checked by DEF hash; ECO DEF 03b717c3 as eco2_l28; SIGNOFF PASS uci_demux_eco2 30 checks with --release (lock and record included); eco2-own-checks pass on the same build
